@@ -1,7 +1,68 @@
 Architrave-ATTN implementation plan
 ===================================
 
-.. The sections before Numerics are filled in as the design settles.
+Architrave-ATTN computes decode attention for a batch of requests that share one 256-token prompt block. The block's K and V sit in the top's prefix store and are broadcast to four query banks. Each request has one E4M3 query of 64 elements and its own suffix of 0 to 128 tokens in the bank that serves it. A bank computes two online-softmax partials per query, one over the prefix and one over the suffix, and the top merges them by log-sum-exp into 64 BF16 outputs. The unit runs at 1.0 GHz at SS (0.63 V, 100 C) in ASAP7 and is built as two levels: ``attn_bank``, hardened once and placed four times, and ``attn_top``.
+
+Operation
+---------
+
+A batch starts with a prefix fill of 1,024 beats on the fill stream (a K packet, then a V packet). Once its last beat is written the top reads the prefix round and round, one token every CHUNKS = 64/LANES cycles (8 at LANES = 8), and sends one K chunk and one V chunk (LANES bytes each) to all four banks every cycle. V trails K by V_LAG = 4 tokens.
+
+Queries arrive on the query stream, two beats each. Each bank queues up to 32 in arrival order. A bank with a query waiting and a free slot pair joins the ring at the next token boundary (token t0), takes 256 tokens of K and leaves. It then runs the suffix pass of the same query over its own store at the same rate, and joins the ring again for its next query. The V side of the bank follows its K side exactly CHUNKS * V_LAG cycles later, so the prefix V tail arrives from the broadcast while the K side already reads the suffix. No bank waits for another.
+
+Each pass leaves (m, l, acc[0..63]) in an accumulator slot. The merge reads a finished query's two partials through the bank's partial port, two words every 16 cycles, and writes four result beats with the tag, t0 and status.
+
+Flow control is by ownership and every decision is taken from registers:
+
+* The prefix store takes a new prefix only when every accepted query has finished its prefix pass. The batch bit in the prefix TDEST and in the query TUSER ties each query to its prefix, and a query of a new batch waits at dispatch until its prefix is loaded.
+* Each bank's K and V suffix stores are owned separately. A fill may write token t once the running pass has read token t for the last time, so the write pointer trails the read pointer. A pass read has priority over a fill write on a macro. A suffix pass starts once its S tokens of K and V are written.
+* Suffix packets follow the order of the whole query stream. With per-bank order alone, a full queue in one bank can hold a fill that another bank needs, and both streams stop.
+* A full query queue holds query TREADY low. A bank with no free slot pair, or a merge held by a stalled result stream, waits before joining the ring.
+
+Units
+-----
+
+============ ===================== ================================================================================
+Level        Unit                  Content
+============ ===================== ================================================================================
+bank         control               port registers, ring join, pass sequencing, V-side delay line, slots, read-out
+bank         query store           one 64x256 macro, 32 queries of two words, tag and S in flops, Q register
+bank         suffix stores         K and V, each two 256x128 macros (128 tokens), four-beat fill buffer
+bank         score                 LANES E4M3 products, exact 44-bit sum, FP32 conversion, base-2 softmax
+bank         PV path               LANES lanes of p*v, 2^-D scaler and FP32 add
+bank         accumulators          four 64x64 1R1W macros, 8 slots of 8 words
+bank         MBIST                 March C- controller over the bank's nine macros
+top          fill ingress          skid buffer, TDEST decode, prefix writes, suffix credits and limits, order check
+top          dispatch              skid buffer, batch hold, query credits per bank
+top          prefix store          four 256x256 macros (K0, K1, V0, V1), ring address generator, R1 select
+top          broadcast             R2 stage in the spine
+top          merge                 four-bank arbiter, one FP32 FMA pipeline, reciprocal seed ROM
+top          egress                BF16 result buffer, result stream
+top          control               AHB-Lite slave on hclk, registers on clk, four-phase handshake, irq
+top          test                  1149.1 TAP on tck, top MBIST controller, MBIST handshake
+============ ===================== ================================================================================
+
+Memory maps
+-----------
+
+* Prefix store. K0 word t holds bytes 0 to 31 of K token t and K1 word t bytes 32 to 63. V0 and V1 hold V alike. Prefix beat b of a packet goes to word b >> 1 of K0 (b even) or K1 (b odd).
+* Suffix stores. A fill beat writes one 128-bit word into each macro of its pair at the beat's index in the packet: macro A takes beat bytes 0 to 15 and macro B bytes 16 to 31. Token t is words 2t and 2t+1, and reading both macros at one address gives four chunks.
+* Query store. Entry e, beat h is word 2e + h. Tag and S are kept in flops beside it.
+* Accumulators. At LANES = 8, slot s and chunk c are word 8s + c of all four macros, and macro j holds lanes 2j (bits 31:0) and 2j + 1 (bits 63:32). At LANES = 4 each slot lies in one macro pair, slots 0 to 3 in macros 0 and 1 and slots 4 to 7 in macros 2 and 3.
+
+Broadcast and V_LAG
+-------------------
+
+The broadcast takes four cycles from the prefix address to every bank's operand register: the address register (edge 0), the macro's capture (edge 1), R1 with the 256-to-64 select beside the macros (edge 2), R2 in the spine facing the banks (edge 3) and the bank's operand register (edge 4). K0 is read at chunk 0 and K1 at chunk 4 of each token, and a macro's output holds until its next read, so each prefix macro is read every 8 cycles.
+
+V_LAG is set by the score pipeline. The p and D of a token leave the score unit SCORE_LAT cycles after the token's last K chunk, and its first V chunk reaches the PV path CHUNKS * V_LAG cycles after its first K chunk. With up to two read-out bubbles inside a token, V_LAG = 4 (32 cycles at LANES = 8) leaves room for SCORE_LAT up to 18 cycles plus the FIFO write.
+
+Read-out
+--------
+
+At LANES = 8 the accumulator read port is busy in every cycle of a pass. A read-out operation therefore replaces a chunk in the pipeline: the K side inserts a bubble, and the bubble reaches the PV path CHUNKS * V_LAG cycles later, where the read-out takes the read port. A bubble is inserted only while the K side reads its own store (a suffix pass) or the bank is idle, so the PV path sees it only in a cycle that reads V from the own store. Broadcast V is never stalled, because the ring never stops.
+
+The merge sends one read-out request at a time, at least 16 cycles apart, and the bank answers each with the prefix word and the suffix word of one chunk. A query's 16 read-out cycles fall in the next query's suffix pass (0.5% at S = 128). A bank with short suffixes waits idle for its read-out, about 130 cycles a query at S = 0, and longer while the merge serves other banks. We record that cost and do not budget it.
 
 Numerics
 --------
@@ -63,3 +124,52 @@ With (m_p, l_p, acc_p) and (m_s, l_s, acc_s):
 5. For each d: t = fp32_add(scale(acc_p[d], D_p), scale(acc_s[d], D_s)), y = fp32(t * r2) (a single rounding; a zero product takes the sign of the exact product), out[d] = bf16(y).
 
 An FMA computes a * b + c exactly and rounds once. An exact zero sum of nonzero terms is +0. The model's fp32_add is the FMA with a = 1.0.
+
+Clocks and resets
+-----------------
+
+========= ======== =================== ========= ====================
+Clock     Port     func and mbist      shift     Uncertainty setup
+========= ======== =================== ========= ====================
+clk       clk      1.0 ns              10 ns     30 ps
+hclk      hclk     2.0 ns              10 ns     60 ps
+tck       tck      20 ns               20 ns     600 ps
+========= ======== =================== ========= ====================
+
+Hold uncertainty is 8 ps on every clock. The three clocks are asynchronous in func and mbist. In shift, clk and hclk come from one tester clock and are timed together, while the TAP keeps tck.
+
+Every crossing is a four-phase level handshake on two-flop synchronizers (``cdc_sync``), with the data held stable while the request is high. The constraints bound each first stage with a maximum delay of one core period. The AHB-Lite registers live on clk, so every register access crosses both ways. The MBIST request crosses from tck to clk and its status back.
+
+Each reset asserts asynchronously at its pin, is synchronized in its own domain, and then acts as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The TAP and the tck side of the MBIST handshake are the exception: trst_n clears them directly, and they are not scanned. The MBIST request flop is also cleared directly by rst_n, so that a core reset with tck stopped cannot leave a request that would start MBIST later and erase a prefix. Each reset is also brought into the other domains, so that a reset of either side clears both sides of a handshake.
+
+The minimum lengths in the interface document follow from what each reset must clear. rst_n passes two synchronizer stages, one top register and the bank's input register before the last core flop sees it, and its synchronized copy must reach hclk (two hclk edges) to end an outstanding access with ERROR. Sixteen core cycles cover that with margin. hresetn must span two hclk edges for its synchronizer and one more for the slave, so four hclk cycles. trst_n clears the TAP at once, and its copy in clk needs three core edges, so eight core cycles.
+
+Modes
+-----
+
+* ``func``: scan_en = 0, test_mode = 0.
+* ``shift``: scan_en = 1, test_mode = 1, clk and hclk at 100 MHz from one tester clock. The clock gates are held open by their test enable.
+* ``mbist``: selected by the TAP's MBIST_START instruction, at 1.0 GHz. MBIST starts only while the unit is idle, every TREADY is low while it runs, and afterwards every store is empty.
+
+Scan and MBIST
+--------------
+
+There are 32 chains at scan_in[31:0] and scan_out[31:0], eight in each bank. Top chain i is a top segment followed by a DLLx1 lockup latch and bank i/8 chain i mod 8. Every flop on clk and hclk is scanned. scan_en and test_mode reach the scan enables and clock-gate test enables without a register, because a scanned port register would shift them away on the first shift clock. Our own odb script swaps flops to SDFH and stitches chains by location, since scan_replace fails on ASAP7. SDFH has only QN, so chains invert.
+
+Five March C- controllers (four banks and the top) run {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)} with a solid and then a checkerboard background, on all 40 macros in parallel. A 256-word macro takes 20 x 256 = 5,120 operations, about 5,200 cycles with the compare pipeline, against the limit of 20,000. Each SRAM wrapper holds its MBIST mux and its own compare, so no read data crosses to a controller.
+
+Floorplan
+---------
+
+Bank. The bank's macros take 8,110 um2 (four 256x128 at 1,404 um2, one 64x256 at 1,556 um2 and four 64x64 register files at 234 um2). Its cells, after scan and repair, take about 3,900 um2. At the specification's 53% utilization that gives 22,650 um2, so the bank is about 150 x 151 um. Every pin lies on one edge (south in R0). The macros lie along the far edge and the sides with their pin edges toward the logic and about 12 um of access channel in front: the K stores and the query store beside the dot-product lanes, the V stores and the accumulators beside the PV lanes. The logic band runs along the pin edge. Signals and supply stay on M1 to M6, and a third of the M6 tracks stays free as routing-blockage bands for the cluster buses.
+
+Top. Two rows of two banks with a spine of about 100 um between them give 2 x 150 + 8 + 4 = 312 um by 2 x 151 + 100 + 2 = 404 um (aspect 1.29). The banks are mirrored (R0 and MY above, MX and R180 below) so that every bank pin edge faces the spine, and the channel between the two banks of a row is 8 um. The four prefix macros (84 um tall) sit in the middle of the spine in facing pairs, with R1 in their shared pin channels and R2 near the centre. Ingress, dispatch, control, TAP and MBIST sit west of them, merge and egress east. Top signals use up to M7, and M8 and M9 carry supply only.
+
+Budgets
+-------
+
+Logic per stage. Of the 1,000 ps period, 30 ps go to uncertainty, about 45 ps to the 5% data derate, about 25 ps to the clock derate on paths between levels and about 110 ps to the scan flop (SDFH clock to QN of 73 to 94 ps at SS plus 22 to 30 ps of setup). That leaves about 790 ps, and every pipeline cut is sized for it.
+
+Power and IR drop. The specification's 3% limit applies at 1.25 times the peak workload's power, and static drop scales with current, so 2.4% holds at the workload's own power. It is shared as 1.9% at the top and 0.5% in the bank, because the drops of the two levels add. Macro power counts at the every-cycle figures: 24 mW at the top and 27 mW in each bank, 132 mW in all, with about 50 mW of logic on 0.126 mm2. Bumps on a 50 um pitch in a VDD and VSS checkerboard give each rail one bump every 5,000 um2. Each bump is a pad of about 20 um, given to sign-off as the points where it meets the M9 straps beneath it, with M8 and M9 as wide straps under every bump row. An early IR run on the placed top checks the split before routing.
+
+Throughput. At LANES = 8 a bank completes one query-key pair every 8 cycles in the ideal. At S = 128, the wait for a token boundary (up to 7 cycles), the 16 read-out cycles and any fill gap must cost under 5% of the 3,072 cycles of a query.

@@ -1,0 +1,34 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 4
+export FLOW_HOME PDK_ROOT
+
+.PHONY: all test model cases bench mutants coverage early check signoff views clean
+
+all: test
+
+# MODEL AND VECTORS
+model:
+	$(PYTHON) model/attn_model.py --selftest
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run signoff/attn_top.toml --only lock,design,bench --out build/signoff/top_bench
+	$(SIGNOFF) run signoff/attn_bank.toml --only lock,design,bench --out build/signoff/bank_bench
+
+mutants:
+	$(SIGNOFF) run signoff/attn_top.toml --only mutants --out build/signoff/top_mutants
+	$(SIGNOFF) run signoff/attn_bank.toml --only mutants --out build/signoff/bank_mutants
+
+include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+test: model bench mutants ci-flow early check
+
+clean:
+	rm -rf build/*

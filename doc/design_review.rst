@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed against the specification before design work started. Each row below is a fault shown by a concrete case, with the fix now in the plan and the test or run that covers it. Rows 13 to 15 come from a second review of the revised plan. Every finding was accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A request with S = 0. The two query beats are full, and the suffix length came only from fill TLAST, so with no fill packet the bank waited for a suffix that never came.
+     - high
+     - S is carried in query_tuser (0 to 128). S = 0 takes no fill and no suffix pass, and the merge sees l_s = +0.
+     - +test=mixed, with S = 0, 1 and 128 in one bank while the other banks run
+   * - 2
+     - Suffixes of 128, 0, 0 and 0 tokens each round. A lock-step round took 3,072 cycles for 1,152 pairs (10.7 cycles a pair against 8).
+     - high
+     - The broadcast is a ring. A bank joins at the next token boundary t0, takes 256 tokens and leaves. The result carries t0 and the model takes it as an input.
+     - +test=mixed (mixed_cycles_per_pair), and every run checks each result bit for bit at its reported t0
+   * - 3
+     - A read-out stall early in a suffix pass froze the PV path while broadcast V still arrived, and the chunk was lost. At LANES = 8 a prefix pass leaves no free read cycle.
+     - high
+     - A read-out stall is taken only while K and V both come from the bank's own stores or the bank is idle. The merge paces the read-out, and the idle cost of short suffixes is recorded.
+     - Bank assertion that no stall meets a broadcast V chunk, +test=mixed with S = 0 and 1, +test=workload
+   * - 4
+     - Four suffixes of 128 tokens had to be filled within one 2,048-cycle prefix pass, and every missing DMA beat delayed every bank.
+     - medium
+     - K and V suffix stores are owned separately and a fill writes token t once the pass has read it for the last time. The fill gets 3,072 cycles for 2,048 beats.
+     - +test=stress with gaps in fill TVALID, assertion that the write pointer never passes the read pointer, +test=workload
+   * - 5
+     - Fill TREADY depended on the beat's own TDEST. With 500 ps of input delay, 500 ps of output delay and 30 ps of uncertainty the path had -30 ps before any gate.
+     - high
+     - Every top port is registered, and TREADY comes from a register behind a skid buffer.
+     - Signoff timing of fill_tready and query_tready in func and mbist, placed timing at SS in CI
+   * - 6
+     - A core reset alone after one AHB write left the request toggle set, so the write replayed. An hclk reset alone made a phantom access, and the tck side powered up random.
+     - high
+     - Four-phase level handshakes. Either reset clears both sides and an access outstanding at a core reset ends with ERROR. MBIST starts only when the unit is idle.
+     - +test=reset_core, +test=reset_other, +test=ahb, four-state simulation after reset
+   * - 7
+     - test_mode and scan_en behind scanned port registers load chain data on the first shift clock, so the clock-gate test enable falls and all 32 chains fail.
+     - high
+     - scan_en and test_mode reach the scan enables and clock-gate test enables unregistered.
+     - Scan shift simulation through every chain on the final netlists
+   * - 8
+     - A NaN accumulator rescaled by D = 1 became finite, and D = 256 wrapped an 8-bit exponent subtraction to no scaling at all.
+     - medium
+     - The scaler compares D with the exponent on all bits of D. e = 255 passes, D >= e flushes to signed zero, else the exponent becomes e - D. The merge weights use the same rule.
+     - Model self-test and unit vectors with D = 0, 1, 254, 255, 256 and the largest D, +test=numeric
+   * - 9
+     - TDO and the TAP update stages work on the falling edge of tck. As rising-edge scan flops TDO shifts a bit late, and kept in a rising-edge chain they lose a bit.
+     - medium
+     - The TAP and the tck side of its crossings are not scanned. tck keeps its own 20 ns period in every mode.
+     - +test=tap_mbist (IDCODE and MBIST status read through TDO), scan shift simulation
+   * - 10
+     - About 1.4 W/mm2 on bumps modelled as points gave about 4.7% static drop against 1.8% for the top.
+     - high
+     - Each bump is a pad of about 20 um, given as the points where it meets the M9 straps. M8 and M9 are wide straps under every bump row. The split is 1.9% top and 0.5% bank.
+     - Signoff IR at both levels, early IR run on the placed top recorded in runs/
+   * - 11
+     - Stages cut for 850 ps of logic missed, because SDFH clock to QN with setup and the clock derate between levels leave about 790 ps.
+     - medium
+     - Pipeline stages are cut for 790 ps.
+     - Placed timing at SS with scan flops, OCV and uncertainty
+   * - 12
+     - 64/LANES is not an integer for LANES = 5 to 7, and at LANES = 4 the accumulator map used two macros and fitted only four slots.
+     - medium
+     - LANES is 8 or 4. At 4 each slot lies in one macro pair, slots 0 to 3 in macros 0 and 1 and slots 4 to 7 in macros 2 and 3.
+     - Bank synthesis at LANES = 4 recorded in runs/ with its cell count
+   * - 13
+     - A query sent for the next prefix was served with the old one, because nothing tied a query to a prefix.
+     - high
+     - A batch bit travels in query TUSER and in the prefix fill TDEST. Queries of the new batch are held at dispatch until their prefix is loaded, and suffix fills of the old batch precede the new prefix.
+     - +test=batch
+   * - 14
+     - With suffix fills ordered per bank, a fill for a bank whose queue is full blocks the fill stream while the query stream waits for another bank's fill, and both streams stop.
+     - high
+     - Suffix fills follow the order of the whole query stream. Fill ingress checks the order and reports a break in IRQ_STATUS.FILL_ORDER.
+     - +test=stress (fills in query-stream order under backpressure), +test=ahb (an out-of-order fill sets FILL_ORDER)
+   * - 15
+     - A core reset while TCK is stopped left the tck-side MBIST request set. MBIST then ran once the unit was idle again and erased the newly loaded prefix.
+     - high
+     - The tck-side request flop is cleared asynchronously by rst_n as well as by trst_n.
+     - +test=reset_core (core reset with TCK stopped, then a prefix load and queries), +test=tap_mbist
