@@ -73,7 +73,7 @@ Formats
 ~~~~~~~
 
 * E4M3: sign s, exponent E (4 bits, bias 7), mantissa M (3 bits). For E > 0 the value is (-1)^s (8 + M) 2^(E-10). For E = 0 it is (-1)^s M 2^-9. The codes with E = 15 and M = 7 are NaN. There is no infinity. The largest magnitude is 448.
-* FP32 is IEEE 754 binary32. Subnormal inputs are read as zero of the same sign, and a result whose magnitude falls below 2^-126 after rounding is flushed to zero of the result's sign. Every rounding is to nearest, ties to even. Every NaN that an operation produces is the quiet NaN 0x7fc00000. No operation in the unit can overflow, so infinity never arises, but the adders round an overflow to infinity by the usual rule.
+* FP32 is IEEE 754 binary32. Subnormal inputs are read as zero of the same sign. A result is first rounded to 24 bits as if the exponent range were unbounded, and if its magnitude is then below 2^-126 it is flushed to zero of the result's sign. Every rounding is to nearest, ties to even. Every NaN that an operation produces is the quiet NaN 0x7fc00000. No operation in the unit can overflow, so infinity never arises, but the adders round an overflow to infinity by the usual rule.
 * BF16 is the upper half of an FP32 word, rounded to nearest even from the FP32 value. A NaN becomes 0x7fc0.
 
 Score
@@ -124,6 +124,8 @@ With (m_p, l_p, acc_p) and (m_s, l_s, acc_s):
 5. For each d: t = fp32_add(scale(acc_p[d], D_p), scale(acc_s[d], D_s)), y = fp32(t * r2) (a single rounding; a zero product takes the sign of the exact product), out[d] = bf16(y).
 
 An FMA computes a * b + c exactly and rounds once. An exact zero sum of nonzero terms is +0. The model's fp32_add is the FMA with a = 1.0.
+
+Special cases follow IEEE 754 where the rules above are silent: a zero score is +0, the sign of a zero sum of zero terms follows the usual rules, and inf * 0 and inf - inf give the canonical NaN. Before the first token whose x is not NaN, m is held at 0 with a flag that says no m is set yet, and a NaN token reports D = 0. The reciprocal seed of a NaN L is NaN. A zero L uses R[0] with exponent field 253, and an L with exponent field 253 or more gives a zero r0 with L's sign. None of these arise in normal operation, because L is at least 0.5. For S = 0 the merge adds real +0 words, so an accumulator of -0 in the prefix partial comes out as +0. The NaN status bit is set when any output is 0x7fc0.
 
 Clocks and resets
 -----------------
