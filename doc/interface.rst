@@ -257,4 +257,6 @@ scan_in            in    8
 scan_out           out   8
 ================== ===== ========= ====================================================================
 
+The bank answers every part_req with two words, also for S = 0, where the suffix word is zero. After part_release the bank lowers part_ready, or presents the next query's header, within 8 cycles, and the merge reads part_ready again no sooner than 20 cycles after part_release.
+
 The bank's fill, query and partial ports use credits and pulses so that no combinational path crosses the bank edge. After a packet's last beat the top sends no beat of the next packet to the same store until every credit has returned, and the bank's limit then refers to the next packet.
