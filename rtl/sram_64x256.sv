@@ -1,0 +1,88 @@
+// Wrapper of the 64x256 query-store macro with its MBIST access and compare.
+module sram_64x256 (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // FUNCTIONAL PORT
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+
+  // MBIST BUS
+  input  logic         mbist_en,
+  input  logic         mbist_we,
+  input  logic         mbist_re,
+  input  logic [7:0]   mbist_addr,
+  input  logic         mbist_data,
+  input  logic         mbist_checker,
+  output logic         mbist_err
+);
+
+  logic         in_range;
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [255:0] macro_wdata;
+  logic [255:0] pattern;
+  logic         pattern_even;
+  logic         pattern_odd;
+  logic         compare_pending;
+  logic         expect_even;
+  logic         expect_odd;
+  logic [255:0] expected;
+  logic         mismatch;
+
+  // The controller walks 256 addresses, so operations above word 63 are dropped
+  assign in_range = (mbist_addr[7:6] == 2'd0);
+
+  // TEST PATTERN
+  assign pattern_even = mbist_data ^ (mbist_checker & mbist_addr[0]);
+  assign pattern_odd  = mbist_data ^ (mbist_checker & ~mbist_addr[0]);
+
+  always_comb begin
+    for (int b = 0; b < 256; b++) begin
+      pattern[b] = b[0] ? pattern_odd : pattern_even;
+    end
+  end
+
+  // MACRO ACCESS
+  assign macro_ce    = mbist_en ? ((mbist_we | mbist_re) & in_range) : ce;
+  assign macro_we    = mbist_en ? mbist_we : we;
+  assign macro_addr  = mbist_en ? mbist_addr[5:0] : addr;
+  assign macro_wdata = mbist_en ? pattern : wdata;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // READ COMPARE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_pending <= 1'b0;
+      expect_even     <= 1'b0;
+      expect_odd      <= 1'b0;
+      mbist_err       <= 1'b0;
+    end else begin
+      compare_pending <= mbist_en & mbist_re & ~mbist_we & in_range;
+      expect_even     <= pattern_even;
+      expect_odd      <= pattern_odd;
+      mbist_err       <= compare_pending & mismatch;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 256; b++) begin
+      expected[b] = b[0] ? expect_odd : expect_even;
+    end
+  end
+
+  assign mismatch = |(rdata ^ expected);
+
+endmodule
