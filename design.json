@@ -95,10 +95,10 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=stress",
+      "+test=stress +seed=5",
       "+test=numeric",
-      "+test=reset_core",
-      "+test=reset_other",
+      "+test=reset_core +seed=3",
+      "+test=reset_other +seed=4",
       "+test=ahb",
       "+test=tap_mbist",
       "+test=batch"

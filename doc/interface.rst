@@ -110,7 +110,7 @@ Ordering rules
 
 The host must keep these rules. The unit checks the second one and reports a break in IRQ_STATUS.FILL_ORDER, but a host that breaks either can stop both streams for good.
 
-1. Batches. The batch bit toggles with every new prefix. Suffix packets of every query of the old batch precede the new prefix's K packet on the fill stream. A query of the new batch is held at dispatch, without being accepted by a bank, until the prefix of its batch is loaded. Queries of the old batch must not follow the first query of the new batch on the query stream.
+1. Batches. The batch bit toggles with every new prefix. Suffix packets of every query of the old batch precede the new prefix's K packet on the fill stream, and every query of the old batch is offered before the new prefix's K packet. A query of the new batch is held at dispatch, without being accepted by a bank, until the prefix of its batch is loaded. A query of the old batch that comes later waits for a prefix of its batch.
 2. Suffix order. Suffix packets follow the order of the whole query stream, over all banks, counting only queries with S > 0. A suffix packet waits at fill ingress until its query has been accepted.
 
 Where requests meet
@@ -188,6 +188,10 @@ Resets
 ------
 
 Each reset asserts asynchronously and is released in its own domain through a two-stage synchronizer. Logic clears synchronously while the synchronized reset is low.
+
+* fill_tready, query_tready and res_tvalid fall with rst_n at once, so no stream transfer takes place while rst_n is low.
+* The AHB-Lite slave takes transfers from the third hclk edge after hresetn rises. A master must not start a transfer before then.
+* The TAP follows TMS from the third tck edge after trst_n rises. TMS must be high on the first two.
 
 ========= ========================== ==================================================================
 Reset     Minimum length             Effect of this reset alone

@@ -62,6 +62,9 @@ module attn_top
 
   // RESETS
   logic core_sync_n;
+  logic fill_tready_reg;
+  logic query_tready_reg;
+  logic res_tvalid_reg;
   logic core_rst_n;
   logic hclk_rst_n;
   logic tck_rst_n;
@@ -191,7 +194,7 @@ module attn_top
     .mbist_active     (mbist_active),
     .mbist_clear      (mbist_clear),
     .fill_tvalid      (fill_tvalid),
-    .fill_tready      (fill_tready),
+    .fill_tready      (fill_tready_reg),
     .fill_tdata       (fill_tdata),
     .fill_tlast       (fill_tlast),
     .fill_tdest       (fill_tdest),
@@ -225,7 +228,7 @@ module attn_top
     .test_mode        (test_mode),
     .mbist_active     (mbist_active),
     .query_tvalid     (query_tvalid),
-    .query_tready     (query_tready),
+    .query_tready     (query_tready_reg),
     .query_tdata      (query_tdata),
     .query_tdest      (query_tdest),
     .query_tid        (query_tid),
@@ -502,7 +505,7 @@ module attn_top
     .merge_bank  (merge_bank),
     .merge_empty (merge_empty),
     .egress_free (egress_free),
-    .res_tvalid  (res_tvalid),
+    .res_tvalid  (res_tvalid_reg),
     .res_tready  (res_tready),
     .res_tdata   (res_tdata),
     .res_tlast   (res_tlast),
@@ -613,5 +616,12 @@ module attn_top
 
     assign scan_out[i] = bank_scan_out[i / BANK_CHAINS][i % BANK_CHAINS];
   end
+
+  // STREAM HANDSHAKES IN RESET
+  // The core reset reaches the stream registers two clk edges after rst_n falls, so the raw pin
+  // also closes the handshakes to avoid taking a transfer in those cycles.
+  assign fill_tready  = fill_tready_reg & rst_n;
+  assign query_tready = query_tready_reg & rst_n;
+  assign res_tvalid   = res_tvalid_reg & rst_n;
 
 endmodule
