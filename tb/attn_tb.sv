@@ -471,9 +471,7 @@ module attn_tb;
   logic [7:0]  result_tid;
   logic [15:0] result_tuser;
   longint      last_result_cycle = 0;
-  longint      bank_first_result [4] = '{default: -1};
-  longint      bank_last_result [4];
-  int          bank_results [4] = '{default: 0};
+  longint      bank_result_cycles [4][$];
   int          result_stall_percent = 0;
   int          result_stall_left = 0;
   bit          result_ready_enable = 1'b0;
@@ -565,11 +563,7 @@ module attn_tb;
       results_checked++;
       last_result_cycle = cycle;
       if (result_known) begin
-        if (bank_first_result[result_query.bank] < 0) begin
-          bank_first_result[result_query.bank] = cycle;
-        end
-        bank_last_result[result_query.bank] = cycle;
-        bank_results[result_query.bank]++;
+        bank_result_cycles[result_query.bank].push_back(cycle);
       end
     end
   endtask
@@ -1050,13 +1044,20 @@ module attn_tb;
     end
     wait_done(120000, "workload");
 
-    // Sustained rate: each bank's cycles from its first result to its last, over the pairs of the
-    // queries that finished in between, so that the first prefix pass and the last merge do not count.
+    // Sustained rate: each bank's cycles from its first result to its last but one, over the pairs
+    // of the queries in between. A partial is read out during the next query's suffix pass, so the
+    // first result comes one query late and the last one early, and neither interval counts.
     window_cycles = 0;
     window_pairs = 0;
     for (int bank = 0; bank < 4; bank++) begin
-      window_cycles += bank_last_result[bank] - bank_first_result[bank];
-      window_pairs += longint'(bank_results[bank] - 1) * (256 + 128);
+      int count;
+
+      count = bank_result_cycles[bank].size();
+      if (count < 3) begin
+        fail($sformatf("workload: bank %0d finished only %0d queries", bank, count));
+      end
+      window_cycles += bank_result_cycles[bank][count - 2] - bank_result_cycles[bank][0];
+      window_pairs += longint'(count - 2) * (256 + 128);
     end
     cycles_per_pair = real'(window_cycles) / real'(window_pairs);
     $display("FIGURE cycles_per_pair %0.4f", cycles_per_pair);
