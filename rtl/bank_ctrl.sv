@@ -115,7 +115,8 @@ module bank_ctrl
   step_t issue;
 
   // A read-out operation exists only while hold_join keeps the bank off the ring, so a stall
-  // never falls in the cycle of a join
+  // never falls in the cycle of a join. The stall reaches the V side as a bubble in the delay line,
+  // behind every ring slot already issued, so it is taken in any state off the ring.
   assign ring_join  = (state == READY) && bc_valid && (bc_chunk == LAST_CHUNK) && !hold_join;
   assign issue_ring = ring_join || (state == PREFIX);
   assign issue_own  = (state == SUFFIX) && !readout_valid;
@@ -131,8 +132,11 @@ module bank_ctrl
     issue.slot  = stall ? readout_slot : {pair, state == SUFFIX};
   end
 
+  // Partials are offered to the merge only while the bank stays off the ring. Once a query is
+  // being loaded for the ring the offer is withdrawn, so the merge is never left waiting for a
+  // prefix pass.
   assign readout_taken = stall;
-  assign window        = (state != PREFIX);
+  assign window        = ((state == IDLE) && !query_load) || (state == SUFFIX_WAIT) || (state == SUFFIX);
   assign busy          = (state != IDLE);
   assign pass_end      = issue_valid && (chunk == LAST_CHUNK) && issue.last;
   assign pass_end_slot = issue.slot;
@@ -347,7 +351,7 @@ module bank_ctrl
   end
 
   a_stall_off_ring : assert property (@(posedge clk) disable iff (!rst_n)
-    !readout_taken || state != PREFIX);
+    !stall || state != PREFIX);
 
   a_readout_meets_no_ring_v : assert property (@(posedge clk) disable iff (!rst_n)
     !v_operand_readout || !ring_v_live);
@@ -360,5 +364,8 @@ module bank_ctrl
 
   a_one_use_per_slot : assert property (@(posedge clk) disable iff (!rst_n)
     !(v_operand_valid && v_operand_readout));
+
+  a_readout_not_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !(readout_valid && state == PREFIX));
 
 endmodule

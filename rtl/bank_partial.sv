@@ -250,46 +250,71 @@ module bank_partial
   end
 
   // READ-OUT SEQUENCE
-  logic                 readout_active;
-  logic                 start;
-  logic [CHUNK_IDX_W:0] chunk_count;
+  // When part_ready falls before any request, the merge may already have taken the old value. The
+  // bank then stays off the ring for GUARD cycles, and serves in full a first part_req that reaches
+  // the port up to GUARD - 1 cycles after the last cycle of part_ready high.
+  localparam int GUARD   = 6;
+  localparam int GUARD_W = $clog2(GUARD + 1);
+
+  logic                 reading;                  // the head query's read-out has started
+  logic [GUARD_W-1:0]   guard;
+  logic [CHUNK_IDX_W:0] requests;
+  logic [CHUNK_IDX_W:0] chunk_count;              // chunks whose reads have been issued
+  logic [CHUNK_IDX_W:0] words_done;               // chunks whose two words have left
   logic [1:0]           ops_left;
   logic                 op_suffix;
   logic                 word_suffix;
   logic                 zero_word;
   logic                 suffix_word_out;
+  logic                 last_word;
+  logic                 offer;
+  logic                 withdraw;
+  logic                 issue_done;
 
-  // The read-out starts only off the ring, and the bank stays off the ring until the release
-  assign start     = head_complete && window && !readout_active;
-  assign hold_join = readout_active || head_complete;
+  assign offer      = head_complete && window && !reading;
+  assign withdraw   = part_ready && !reading && !offer;
+  assign issue_done = (requests == CHUNKS[CHUNK_IDX_W:0]) && (ops_left == 2'd0);
+
+  // A started read-out is issued in full before the bank joins the ring again
+  assign hold_join = (part_ready && !reading) || (guard != '0) || (reading && !issue_done);
 
   assign readout_valid = (ops_left != 2'd0);
   assign readout_slot  = {head_pair, op_suffix};
   assign readout_chunk = chunk_count[CHUNK_IDX_W-1:0];
 
   assign suffix_word_out = zero_word || (rd_data_valid && word_suffix);
+  assign last_word       = suffix_word_out && (words_done == (CHUNK_IDX_W + 1)'(CHUNKS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      readout_active <= 1'b0;
-      part_ready     <= 1'b0;
-      chunk_count    <= '0;
-      ops_left       <= '0;
-      op_suffix      <= 1'b0;
-      word_suffix    <= 1'b0;
-      zero_word      <= 1'b0;
-      part_valid     <= 1'b0;
-      part_data      <= '0;
+      reading     <= 1'b0;
+      guard       <= '0;
+      part_ready  <= 1'b0;
+      requests    <= '0;
+      chunk_count <= '0;
+      words_done  <= '0;
+      ops_left    <= '0;
+      op_suffix   <= 1'b0;
+      word_suffix <= 1'b0;
+      zero_word   <= 1'b0;
+      part_valid  <= 1'b0;
+      part_data   <= '0;
     end else begin
-      if (start) begin
-        readout_active <= 1'b1;
-        part_ready     <= 1'b1;
-        chunk_count    <= '0;
-      end else if (part_release) begin
-        readout_active <= 1'b0;
+      if (offer) begin
+        part_ready <= 1'b1;
+      end else if (withdraw || last_word) begin
+        part_ready <= 1'b0;
+      end
+
+      if (withdraw) begin
+        guard <= GUARD_W'(GUARD);
+      end else if (guard != '0) begin
+        guard <= guard - 1'b1;
       end
 
       if (part_req) begin
+        reading   <= 1'b1;
+        requests  <= requests + 1'b1;
         ops_left  <= empty[head_pair] ? 2'd1 : 2'd2;
         op_suffix <= 1'b0;
       end else if (readout_taken) begin
@@ -300,6 +325,15 @@ module bank_partial
         end
       end
 
+      if (part_release) begin
+        reading     <= 1'b0;
+        requests    <= '0;
+        chunk_count <= '0;
+        words_done  <= '0;
+      end else if (suffix_word_out) begin
+        words_done <= words_done + 1'b1;
+      end
+
       // Words leave as prefix then suffix. An empty suffix word is zero and follows at once.
       zero_word  <= rd_data_valid && !word_suffix && empty[head_pair];
       part_valid <= rd_data_valid || zero_word;
@@ -308,9 +342,6 @@ module bank_partial
         word_suffix <= 1'b1;
       end else if (suffix_word_out) begin
         word_suffix <= 1'b0;
-      end
-      if (suffix_word_out && chunk_count == CHUNKS[CHUNK_IDX_W:0]) begin
-        part_ready <= 1'b0;
       end
     end
   end
@@ -344,10 +375,11 @@ module bank_partial
     !pass_end || ml_valid || ml_count < 3'(ML_DEPTH));
 
   a_request_while_ready : assert property (@(posedge clk) disable iff (!rst_n)
-    !part_req || (part_ready && ops_left == 2'd0));
+    !part_req || ((part_ready || guard != '0 || reading) && ops_left == 2'd0
+                  && requests != CHUNKS[CHUNK_IDX_W:0]));
 
   a_release_after_words : assert property (@(posedge clk) disable iff (!rst_n)
-    !part_release || (readout_active && !part_ready));
+    !part_release || (reading && !part_ready && words_done == CHUNKS[CHUNK_IDX_W:0]));
 
   a_alloc_free : assert property (@(posedge clk) disable iff (!rst_n)
     !alloc || pair_free);

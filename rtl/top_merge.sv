@@ -37,8 +37,8 @@ module top_merge
   localparam int FMA_LATENCY = 6;
   // A weighted sum leaves the FMA, waits one cycle in pair_q and then feeds its product
   localparam int OUT_OFFSET  = FMA_LATENCY + 2;
-  // Each window sends the next part_req, so its length also keeps requests 16 cycles apart
   localparam int REQUEST_GAP = 16;
+  localparam int GAP_W       = $clog2(REQUEST_GAP);
   localparam int WINDOW_LEN  = (OUT_OFFSET + LANES > REQUEST_GAP) ? OUT_OFFSET + LANES : REQUEST_GAP;
   localparam int WINDOW_W    = $clog2(WINDOW_LEN);
   localparam int ELEMENT_W   = $clog2(DIM);
@@ -180,32 +180,36 @@ module top_merge
   // READ-OUT REQUESTS AND WORDS
   // ===================================================================
 
-  // One request at a time, and only once the words of the previous chunk
-  // have been read by the weighted sums.
-  logic [CHUNK_IDX_W:0]  requests_q;
-  logic                  outstanding_q;
-  logic                  second_word_q;
-  logic                  words_ready_q;
-  logic [PART_W-1:0]     data_q;                            // input register, then the suffix word
-  logic [PART_W-1:0]     prefix_word_q;
-  logic                  hold_data;
-  logic                  request_now;
-  logic                  word_arrived;
-  logic                  pairs_done;
+  // Requests leave every REQUEST_GAP cycles from the grant without waiting for
+  // words. The bank answers each one after the same latency, so the words of
+  // chunk c + 1 arrive a window after those of chunk c, once that window has
+  // read them. The first words may arrive before r2 and wait in the input
+  // registers, which holds only for a bank latency of 24 cycles or more.
+  logic [CHUNK_IDX_W:0]   requests_q;
+  logic [GAP_W-1:0]       gap_q;
+  logic [CHUNK_IDX_W-1:0] chunks_in_q;                      // chunks whose two words have arrived
+  logic                   second_word_q;
+  logic                   words_ready_q;
+  logic [PART_W-1:0]      data_q;                           // input register, then the suffix word
+  logic [PART_W-1:0]      prefix_word_q;
+  logic                   hold_data;
+  logic                   request_now;
+  logic                   word_arrived;
+  logic                   pairs_done;
 
-  assign request_now  = (state_q != IDLE) && (requests_q != (CHUNK_IDX_W+1)'(CHUNKS))
-                        && !outstanding_q && !words_ready_q;
+  assign request_now  = (state_q != IDLE) && (requests_q != (CHUNK_IDX_W+1)'(CHUNKS)) && (gap_q == '0);
   assign word_arrived = (state_q != IDLE) && valid_q[grant_q];
   assign hold_data    = words_ready_q || (word_arrived && second_word_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      requests_q     <= '0;
-      outstanding_q  <= 1'b0;
-      second_word_q  <= 1'b0;
-      words_ready_q  <= 1'b0;
-      part_req       <= '0;
-      part_release   <= '0;
+      requests_q    <= '0;
+      gap_q         <= '0;
+      chunks_in_q   <= '0;
+      second_word_q <= 1'b0;
+      words_ready_q <= 1'b0;
+      part_req      <= '0;
+      part_release  <= '0;
     end else begin
       part_req     <= request_now ? bank_select(grant_q) : '0;
       part_release <= '0;
@@ -216,19 +220,26 @@ module top_merge
         requests_q <= requests_q + 1'b1;
       end
 
+      // The gap also spaces the last request of one query from the first of the next
       if (request_now) begin
-        outstanding_q <= 1'b1;
-      end else if (word_arrived && second_word_q) begin
-        outstanding_q <= 1'b0;
+        gap_q <= GAP_W'(REQUEST_GAP - 1);
+      end else if (gap_q != '0) begin
+        gap_q <= gap_q - 1'b1;
       end
 
       if (word_arrived) begin
         second_word_q <= !second_word_q;
       end
 
+      if (start) begin
+        chunks_in_q <= '0;
+      end else if (word_arrived && second_word_q) begin
+        chunks_in_q <= chunks_in_q + 1'b1;
+      end
+
       if (word_arrived && second_word_q) begin
         words_ready_q <= 1'b1;
-        if (requests_q == (CHUNK_IDX_W+1)'(CHUNKS)) begin
+        if (chunks_in_q == CHUNK_IDX_W'(CHUNKS - 1)) begin
           part_release <= bank_select(grant_q);
         end
       end else if (pairs_done) begin
@@ -312,7 +323,7 @@ module top_merge
   end
 
   // The input register keeps the suffix word until its last weighted sum.
-  // No word can arrive meanwhile, because the next request waits for that sum.
+  // The next word comes no sooner than a request gap later, after that sum.
   always_ff @(posedge clk) begin
     if (!hold_data) begin
       data_q <= part_data[grant_q];
@@ -548,7 +559,8 @@ module top_merge
   a_pair_fresh : assert property (@(posedge clk) disable iff (!rst_n)
     !(issue_valid && (issue_op == OP_OUT)) || pair_fresh_q);
   a_one_request : assert property (@(posedge clk) disable iff (!rst_n) (part_req & (part_req - 1'b1)) == '0);
+  // A word that reaches the input register while it holds is lost
   a_word_kept : assert property (@(posedge clk) disable iff (!rst_n)
-    !(word_arrived && words_ready_q && !second_word_q));
+    !((state_q != IDLE) && part_valid[grant_q] && hold_data));
 
 endmodule

@@ -27,6 +27,7 @@ SCENARIOS = [
     ("empty", "--queries 8 --lens 0 --seed 4", "+merge_gap=50", []),
     ("nan", "--queries 4 --lens 3,0,9,1 --nan-rate 0.3 --seed 5", "", []),
     ("queue", "--queries 40 --lens 0,1 --seed 6", "+max_cycles=900000", []),
+    ("race", "--queries 16 --lens 1,2,0,40 --seed 22", "+merge_snipe=1 +first_delay=5 +query_gap=30", []),
     ("mbist", "--queries 3 --lens 2,0,7 --seed 8", "+mbist=1", []),
     ("mbist_fault", "--queries 1 --lens 0 --seed 8", "+mbist=1 +inject=mbist_fault", []),
     ("fill_limit", "--queries 2 --lens 128,128 --seed 9", "+inject=fill_limit",
@@ -46,6 +47,9 @@ SCENARIOS = [
     ("stray_ml", "--queries 1 --lens 0 --seed 18", "+inject=stray_ml", ["a_ml_owner"]),
     ("pass_end_burst", "--queries 1 --lens 0 --seed 19", "+inject=pass_end_burst", ["a_ml_queue"]),
     ("alloc_burst", "--queries 1 --lens 0 --seed 20", "+inject=alloc_burst", ["a_alloc_free"]),
+    ("join_in_readout", "--queries 2 --lens 0,0 --seed 21", "+inject=join_in_readout", ["a_readout_not_held"]),
+    ("late_request", "--queries 4 --lens 2 --seed 23", "+merge_snipe=1 +first_delay=7 +first_delay_min=7",
+     ["a_request_while_ready"]),
 ]
 
 
@@ -98,6 +102,9 @@ def scenario(binary, out, name, case_args, sim_args, expected):
         return False, first
     if "mbist_fault" in sim_args:
         return True, "MBIST fail seen"
+    # A first request after part_ready has fallen must be seen, or the withdrawal race went untested
+    if "first_delay" in sim_args and "FIGURE late_first_requests 0" in figures:
+        return False, "no first request arrived after part_ready fell"
     code, text = run(f"python3 tb/unit/bank/check_partials.py --case {case} --queries {queries}",
                      os.path.join(case, "check.log"))
     summary = text.strip().splitlines()[-1] if text.strip() else "no output"

@@ -6,6 +6,7 @@ module tb_attn_bank;
   localparam int FILL_CREDITS      = 4;
   localparam int QUERY_CREDITS     = QUEUE_DEPTH;
   localparam int REQUEST_SPACING   = 16;
+  localparam int PART_LAT          = CHUNKS * V_LAG + 8;   // part_req to the prefix word, at the ports
 
   // CLOCK
   logic clk = 1'b0;
@@ -112,6 +113,10 @@ module tb_attn_bank;
   int    fill_gap;
   int    query_gap;
   int    merge_gap;
+  int    merge_busy;
+  int    merge_snipe;
+  int    first_delay;
+  int    first_delay_min;
   int    max_cycles;
   int    ring_start;
   int    mbist_run;
@@ -167,6 +172,9 @@ module tb_attn_bank;
         @(negedge clk);
       end
       while ($urandom_range(99) < query_gap) begin
+        @(negedge clk);
+      end
+      while (inject == "join_in_readout" && n == 1 && requests_sent == 0) begin
         @(negedge clk);
       end
       query_credits--;
@@ -244,8 +252,16 @@ module tb_attn_bank;
   endtask
 
   // MERGE
+  // Requests go out at the merge's pace without waiting for words. The first one may follow part_ready
+  // by up to first_delay cycles without a second look, as the merge's registered arbiter does. With
+  // merge_snipe the merge takes the partial in the cycle the bank withdraws it, which is the race
+  // that the bank's guard time covers.
   logic [PART_W-1:0] words [2*CHUNKS];
   int                word_count;
+  int                word_cycle [2*CHUNKS];
+  int                request_cycle [CHUNKS];
+  int                requests_sent;
+  int                late_first_requests;
   int                merged;
   int                last_ready_cycle;
   int                prefix_done_count;
@@ -254,6 +270,7 @@ module tb_attn_bank;
     if (part_valid) begin
       if (word_count < 2 * CHUNKS) begin
         words[word_count] = part_data;
+        word_cycle[word_count] = int'(cycle);
       end else begin
         $error("part_valid beyond the words of a partial");
         errors++;
@@ -274,9 +291,14 @@ module tb_attn_bank;
     logic [31:0]      l_p;
     logic [31:0]      m_s;
     logic [31:0]      l_s;
+    int               delay;
+    int               offered;
     last_request = -REQUEST_SPACING;
     for (int r = 0; r < queries; r++) begin
-      while (!part_ready) begin
+      offered = 0;
+      while (!part_ready || $urandom_range(99) < merge_busy
+             || (merge_snipe != 0 && !dut.u_partial.withdraw && offered < 400)) begin
+        offered = part_ready ? offered + 1 : 0;
         @(negedge clk);
       end
       last_ready_cycle = int'(cycle);
@@ -288,17 +310,24 @@ module tb_attn_bank;
       m_s = part_m_s;
       l_s = part_l_s;
       word_count = 0;
+      delay = $urandom_range(first_delay, first_delay_min);
       for (int c = 0; c < CHUNKS; c++) begin
-        while (cycle < last_request + REQUEST_SPACING || $urandom_range(99) < merge_gap) begin
+        while (cycle < last_request + REQUEST_SPACING || (c == 0 && delay > 0)
+               || (c > 0 && $urandom_range(99) < merge_gap)) begin
+          delay--;
           @(negedge clk);
         end
-        if ({part_tag, part_t0, part_m_p, part_l_p, part_m_s, part_l_s} != {tag, t0, m_p, l_p, m_s, l_s}
-            || !part_ready) begin
-          $error("partial header changed while part_ready was high");
+        if ({part_tag, part_t0, part_m_p, part_l_p, part_m_s, part_l_s} != {tag, t0, m_p, l_p, m_s, l_s}) begin
+          $error("partial header changed during its read-out");
           errors++;
+        end
+        if (c == 0 && (!part_ready || dut.u_partial.withdraw)) begin
+          late_first_requests++;
         end
         part_req = 1'b1;
         last_request = cycle;
+        request_cycle[c] = int'(cycle);
+        requests_sent++;
         @(negedge clk);
         part_req = 1'b0;
         if (inject == "early_release") begin
@@ -306,13 +335,20 @@ module tb_attn_bank;
           @(negedge clk);
           part_release = 1'b0;
         end
-        while (word_count < 2 * (c + 1)) begin
-          @(negedge clk);
-        end
+      end
+      while (word_count < 2 * CHUNKS) begin
+        @(negedge clk);
       end
       if (part_ready) begin
         $error("part_ready still high after the last word");
         errors++;
+      end
+      for (int c = 0; c < CHUNKS; c++) begin
+        if (word_cycle[2*c] != request_cycle[c] + PART_LAT || word_cycle[2*c+1] != word_cycle[2*c] + 1) begin
+          $error("chunk %0d words %0d and %0d cycles after the request, expected %0d and %0d", c,
+                 word_cycle[2*c] - request_cycle[c], word_cycle[2*c+1] - request_cycle[c], PART_LAT, PART_LAT + 1);
+          errors++;
+        end
       end
       part_release = 1'b1;
       @(negedge clk);
@@ -373,19 +409,24 @@ module tb_attn_bank;
     string fault;
     if ($value$plusargs("inject=%s", fault)) begin
       case (fault)
+        // The read-out sequencer is kept out of these two, so that no operation is left pending
         "stall_on_ring": begin
           wait (dut.u_ctrl.state == dut.u_ctrl.PREFIX);
           wait_cycles(100);
           force dut.u_ctrl.stall = 1'b1;
+          force dut.readout_taken = 1'b0;
           wait_cycles(1);
           release dut.u_ctrl.stall;
+          release dut.readout_taken;
         end
         "stall_with_chunk": begin
           wait (dut.u_ctrl.state == dut.u_ctrl.SUFFIX);
           wait_cycles(20);
           force dut.u_ctrl.stall = 1'b1;
+          force dut.readout_taken = 1'b0;
           wait_cycles(1);
           release dut.u_ctrl.stall;
+          release dut.readout_taken;
         end
         "ring_break": begin
           wait (dut.u_ctrl.state == dut.u_ctrl.PREFIX);
@@ -418,6 +459,10 @@ module tb_attn_bank;
           force dut.pass_end = 1'b1;
           wait_cycles(6);
           release dut.pass_end;
+        end
+        "join_in_readout": begin
+          wait (requests_sent > 0);
+          force dut.hold_join = 1'b0;
         end
         "alloc_burst": begin
           wait (dut.u_ctrl.state == dut.u_ctrl.PREFIX);
@@ -453,6 +498,18 @@ module tb_attn_bank;
     end
     if (!$value$plusargs("merge_gap=%d", merge_gap)) begin
       merge_gap = 0;
+    end
+    if (!$value$plusargs("merge_busy=%d", merge_busy)) begin
+      merge_busy = 0;
+    end
+    if (!$value$plusargs("merge_snipe=%d", merge_snipe)) begin
+      merge_snipe = 0;
+    end
+    if (!$value$plusargs("first_delay=%d", first_delay)) begin
+      first_delay = 3;
+    end
+    if (!$value$plusargs("first_delay_min=%d", first_delay_min)) begin
+      first_delay_min = 0;
     end
     if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
       max_cycles = 400000;
@@ -494,6 +551,8 @@ module tb_attn_bank;
     fill_credits = FILL_CREDITS;
     queries_sent = 0;
     merged = 0;
+    requests_sent = 0;
+    late_first_requests = 0;
     fill_beats = 0;
     prefix_done_count = 0;
     repeat (20) @(negedge clk);
@@ -548,6 +607,7 @@ module tb_attn_bank;
         errors++;
       end
       $display("FIGURE cycles_per_pair %0.3f", real'(last_ready_cycle - first_query_cycle) / real'(pairs));
+      $display("FIGURE late_first_requests %0d", late_first_requests);
     end
     $fclose(result_file);
     $display("bank run: %0d partials, %0d fill beats, %0d errors", merged, fill_beats, errors);

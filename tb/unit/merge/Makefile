@@ -9,11 +9,14 @@ FMA_SOURCES   := $(RTL)/attn_pkg.sv $(RTL)/fp32_fma.sv
 MERGE_SOURCES := $(RTL)/attn_pkg.sv $(RTL)/fp_scale.sv $(RTL)/fp32_fma.sv $(RTL)/top_merge.sv $(RTL)/top_egress.sv
 
 SEED ?= 1
+MIN_LATENCY   := 24
+SHORT_LATENCY := 22
 
-.PHONY: all lint vectors fma fma-icarus merge merge-fast merge-stall merge-reset merge-reset-sweep \
-        merge-model merge-lanes4 merge-x bad-vectors clean
+.PHONY: all lint vectors fma fma-icarus merge merge-fast merge-stall merge-withdraw merge-latency merge-reset \
+        merge-reset-sweep merge-model merge-lanes4 merge-x bad-vectors clean
 
-all: lint fma merge merge-fast merge-stall merge-reset merge-model merge-lanes4 merge-x bad-vectors
+all: lint fma merge merge-fast merge-stall merge-withdraw merge-latency merge-reset merge-model merge-lanes4 \
+     merge-x bad-vectors
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module top_merge \
@@ -49,12 +52,31 @@ merge: $(BUILD)/merge/Vtop_merge_tb $(BUILD)/vectors/merge.hex
 	$(MERGE_RUN) | tee $(BUILD)/merge.log | grep -E "^(PASS|FAIL|FIGURE)"
 
 merge-fast: $(BUILD)/merge/Vtop_merge_tb $(BUILD)/vectors/merge.hex
-	$(MERGE_RUN) +latency_min=3 +latency_max=3 +word_gap_max=0 +ready_percent=100 \
-	  | tee $(BUILD)/merge_fast.log | grep -E "^(PASS|FAIL|FIGURE)"
+	$(MERGE_RUN) +ready_percent=100 | tee $(BUILD)/merge_fast.log | grep -E "^(PASS|FAIL|FIGURE)"
 
 merge-stall: $(BUILD)/merge/Vtop_merge_tb $(BUILD)/vectors/merge.hex
-	$(MERGE_RUN) +latency_min=1 +latency_max=80 +ready_percent=4 +switch_percent=80 \
+	$(MERGE_RUN) +latency=72 +word_gap_max=2 +ready_percent=4 +switch_percent=80 \
 	  | tee $(BUILD)/merge_stall.log | grep -E "^(PASS|FAIL|FIGURE)"
+
+# Banks that withdraw part_ready before the first request, some just after the merge sampled it
+merge-withdraw: $(BUILD)/merge/Vtop_merge_tb $(BUILD)/vectors/merge.hex
+	$(MERGE_RUN) +withdraw_percent=20 +ready_percent=90 | tee $(BUILD)/merge_withdraw.log \
+	  | grep -E "^(PASS|FAIL|FIGURE)"
+	grep -q "^FIGURE late_grants [1-9]" $(BUILD)/merge_withdraw.log
+	! $(MERGE_RUN) +withdraw_percent=20 +ready_percent=90 +first_request_limit=2 \
+	  > $(BUILD)/merge_withdraw_limit.log 2>&1
+	grep -q "^FAIL .* first part_req to bank . 3 cycles after part_ready fell" $(BUILD)/merge_withdraw_limit.log
+	@echo "PASS a first request three cycles after part_ready fell breaks a two-cycle limit"
+
+# The bank latencies at both LANES values and the shortest that the merge accepts
+merge-latency: $(BUILD)/merge/Vtop_merge_tb $(BUILD)/vectors/merge.hex
+	@for latency in $(MIN_LATENCY) 40 72 120; do \
+	  $(MERGE_RUN) +latency=$$latency +ready_percent=100 > $(BUILD)/merge_latency.log 2>&1 \
+	    || { echo "FAIL latency $$latency"; exit 1; }; \
+	done; echo "PASS latency $(MIN_LATENCY), 40, 72 and 120"
+	! $(MERGE_RUN) +latency=$(SHORT_LATENCY) +ready_percent=100 > $(BUILD)/merge_latency_short.log 2>&1
+	grep -q "a_word_kept" $(BUILD)/merge_latency_short.log
+	@echo "PASS latency $(SHORT_LATENCY) rejected by a_word_kept"
 
 merge-reset: $(BUILD)/merge/Vtop_merge_tb $(BUILD)/vectors/merge.hex
 	$(MERGE_RUN) +reset_at=20000 | tee $(BUILD)/merge_reset.log | grep -E "^(PASS|FAIL|FIGURE)"
@@ -84,7 +106,7 @@ $(BUILD)/lanes4/Vtop_merge_tb: $(BUILD)/lanes4/attn_pkg.sv $(filter-out $(RTL)/a
 	$(VERILATOR) --assert --top-module top_merge_tb -Mdir $(BUILD)/lanes4 $^ > $(BUILD)/lanes4.build.log 2>&1
 
 merge-lanes4: $(BUILD)/lanes4/Vtop_merge_tb $(BUILD)/vectors/merge.hex
-	$< +vectors=$(BUILD)/vectors/merge.hex +reset_at=9000 | tee $(BUILD)/merge_lanes4.log | grep -E "^(PASS|FAIL|FIGURE)"
+	$< +vectors=$(BUILD)/vectors/merge.hex +latency=72 +reset_at=9000 | tee $(BUILD)/merge_lanes4.log | grep -E "^(PASS|FAIL|FIGURE)"
 
 # Four-state run in Icarus
 merge-x: $(MERGE_SOURCES) top_merge_x_tb.sv $(BUILD)/vectors/merge.hex

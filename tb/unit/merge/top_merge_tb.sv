@@ -109,9 +109,10 @@ module top_merge_tb;
   // SETTINGS AND QUERIES
   // ===================================================================
 
-  int          latency_min = 2;
-  int          latency_max = 30;
-  int          word_gap_max = 3;
+  int          latency = 40;                              // part_req to the prefix word
+  int          word_gap_max = 0;                          // extra cycles before the suffix word
+  int          withdraw_percent = 0;                      // per cycle, while offered and not requested
+  int          first_request_limit = 3;                   // cycles after the last part_ready high
   int          ready_percent = 70;
   int          reset_at = 0;                              // cycle of a mid-run reset, 0 for none
   int          reset_must_drop = 1;                       // the reset must land on a result in progress
@@ -145,9 +146,10 @@ module top_merge_tb;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors=");
     end
-    void'($value$plusargs("latency_min=%d", latency_min));
-    void'($value$plusargs("latency_max=%d", latency_max));
+    void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("word_gap_max=%d", word_gap_max));
+    void'($value$plusargs("withdraw_percent=%d", withdraw_percent));
+    void'($value$plusargs("first_request_limit=%d", first_request_limit));
     void'($value$plusargs("ready_percent=%d", ready_percent));
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("reset_must_drop=%d", reset_must_drop));
@@ -178,26 +180,38 @@ module top_merge_tb;
   // BANK RESPONDERS
   // ===================================================================
 
+  // Each responder answers every request after the same latency, as a bank
+  // does, and may withdraw part_ready before the first request comes. A
+  // first request is legal up to first_request_limit cycles after the last
+  // cycle of part_ready high.
+
   int head [BANKS];                                         // query presented, -1 for none
   int wait_count [BANKS];
   int chunks_sent [BANKS];
   int requests [BANKS];
-  int reply_stage [BANKS];                                  // 0 idle, 1 prefix word due, 2 suffix word due
-  int reply_timer [BANKS];
+  int due [BANKS][$];                                       // cycles of the prefix words still owed
+  int suffix_owed [BANKS];
+  int suffix_timer [BANKS];
   int release_timer [BANKS];
   int release_switch [BANKS];
   int ready_since [BANKS];
+  int last_high [BANKS];
+  int withdrawn [BANKS];
   int passed_over [BANKS];
   int granted_at [MAX_QUERIES];
   int dropped = 0;
+  int withdrawals = 0;
+  int late_grants = 0;
 
   initial begin
     for (int bank = 0; bank < BANKS; bank++) begin
       head[bank]          = -1;
       wait_count[bank]    = 0;
-      reply_stage[bank]   = 0;
+      suffix_owed[bank]   = 0;
       release_timer[bank] = -1;
       passed_over[bank]   = 0;
+      withdrawn[bank]     = 0;
+      last_high[bank]     = -1000;
     end
   end
 
@@ -205,6 +219,9 @@ module top_merge_tb;
     always @(posedge clk) begin
       part_valid[bank] <= 1'b0;
       part_data[bank]  <= {LANES{$urandom}};
+      if (part_ready[bank]) begin
+        last_high[bank] = cycle;
+      end
 
       if (!rst_n) begin
         // a partial that the merge had started on is lost, an untouched one is offered again
@@ -218,8 +235,10 @@ module top_merge_tb;
         head[bank]           = -1;
         passed_over[bank]    = 0;
         part_ready[bank]    <= 1'b0;
-        reply_stage[bank]    = 0;
+        due[bank].delete();
+        suffix_owed[bank]    = 0;
         release_timer[bank]  = -1;
+        withdrawn[bank]      = 0;
         // bank 0 offers a partial in the first cycle after the reset ends
         wait_count[bank]     = (bank == 0) ? 0 : $urandom_range(0, 20);
       end else begin
@@ -237,19 +256,41 @@ module top_merge_tb;
           end
         end
 
+        // WITHDRAW AND OFFER AGAIN
+        if (head[bank] >= 0 && requests[bank] == 0 && release_timer[bank] < 0 && !part_req[bank]) begin
+          if (withdrawn[bank] > 0) begin
+            withdrawn[bank]--;
+            if (withdrawn[bank] == 0) begin
+              ready_since[bank] = cycle;
+              part_ready[bank] <= 1'b1;
+            end
+          end else if (part_ready[bank] && $urandom_range(1, 100) <= withdraw_percent) begin
+            withdrawn[bank] = $urandom_range(1, 40);
+            withdrawals++;
+            part_ready[bank] <= 1'b0;
+          end
+        end
+
         // REQUEST
         if (part_req[bank]) begin
-          if (head[bank] < 0 || !part_ready[bank] || release_timer[bank] >= 0) begin
+          if (head[bank] < 0 || release_timer[bank] >= 0) begin
             fail($sformatf("part_req to bank %0d without a partial", bank));
-          end else if (reply_stage[bank] != 0) begin
-            fail($sformatf("part_req to bank %0d with a request outstanding", bank));
           end else if (requests[bank] == CHUNKS) begin
             fail($sformatf("part_req to bank %0d beyond the last chunk", bank));
           end else begin
             if (requests[bank] == 0) begin
+              if (cycle - last_high[bank] > first_request_limit) begin
+                fail($sformatf("first part_req to bank %0d %0d cycles after part_ready fell", bank,
+                               cycle - last_high[bank]));
+              end
+              if (!part_ready[bank]) begin
+                late_grants++;
+              end
+              // a withdrawn partial that the merge took is served in full, with part_ready low
+              withdrawn[bank] = 0;
               granted_at[head[bank]] = cycle;
               for (int other = 0; other < BANKS; other++) begin
-                if (other != bank && head[other] >= 0 && release_timer[other] < 0
+                if (other != bank && head[other] >= 0 && release_timer[other] < 0 && withdrawn[other] == 0
                     && ready_since[other] + 4 <= cycle) begin
                   passed_over[other]++;
                   if (passed_over[other] >= BANKS) begin
@@ -260,35 +301,34 @@ module top_merge_tb;
               passed_over[bank] = 0;
             end
             requests[bank]++;
-            reply_stage[bank] = 1;
-            reply_timer[bank] = $urandom_range(latency_min, latency_max) - 1;
+            due[bank].push_back(cycle + latency);
           end
         end
 
         // REPLY
-        if (reply_stage[bank] == 1) begin
-          if (reply_timer[bank] > 0) begin
-            reply_timer[bank]--;
-          end else begin
-            part_valid[bank] <= 1'b1;
-            part_data[bank]  <= chunk_word(head[bank], F_ACC_P, chunks_sent[bank]);
-            reply_stage[bank] = 2;
-            reply_timer[bank] = $urandom_range(0, word_gap_max);
+        if (suffix_owed[bank] != 0) begin
+          if (due[bank].size() != 0 && due[bank][0] == cycle + 1) begin
+            fail($sformatf("bench: bank %0d replies overlap, latency too short for the word gap", bank));
           end
-        end else if (reply_stage[bank] == 2) begin
-          if (reply_timer[bank] > 0) begin
-            reply_timer[bank]--;
+          if (suffix_timer[bank] > 0) begin
+            suffix_timer[bank]--;
           end else begin
             part_valid[bank] <= 1'b1;
             part_data[bank]  <= chunk_word(head[bank], F_ACC_S, chunks_sent[bank]);
-            reply_stage[bank] = 0;
+            suffix_owed[bank] = 0;
             chunks_sent[bank]++;
           end
+        end else if (due[bank].size() != 0 && due[bank][0] == cycle + 1) begin
+          void'(due[bank].pop_front());
+          part_valid[bank] <= 1'b1;
+          part_data[bank]  <= chunk_word(head[bank], F_ACC_P, chunks_sent[bank]);
+          suffix_owed[bank] = 1;
+          suffix_timer[bank] = $urandom_range(0, word_gap_max);
         end
 
         // RELEASE
         if (part_release[bank]) begin
-          if (head[bank] < 0 || chunks_sent[bank] != CHUNKS || reply_stage[bank] != 0) begin
+          if (head[bank] < 0 || chunks_sent[bank] != CHUNKS || suffix_owed[bank] != 0) begin
             fail($sformatf("part_release to bank %0d after %0d chunks", bank, chunks_sent[bank]));
           end else begin
             expect_queue[bank].push_back(head[bank]);
@@ -304,6 +344,7 @@ module top_merge_tb;
             chunks_sent[bank] = 0;
             requests[bank]    = 0;
             ready_since[bank] = cycle;
+            part_ready[bank] <= 1'b1;
           end else begin
             head[bank]        = -1;
             part_ready[bank] <= 1'b0;
@@ -559,6 +600,8 @@ module top_merge_tb;
     end
     $display("FIGURE merge_cycles_min %0d", latency_low);
     $display("FIGURE merge_cycles_max %0d", latency_high);
+    $display("FIGURE withdrawals %0d", withdrawals);
+    $display("FIGURE late_grants %0d", late_grants);
     if (errors == 0 && delivered > 0) begin
       $display("PASS top_merge: %0d results (%0d NaN), %0d dropped by reset, %0d reciprocal steps, %0d cycles",
                delivered, nan_results, dropped, steps_checked, cycle);

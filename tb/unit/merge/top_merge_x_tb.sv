@@ -149,8 +149,47 @@ module top_merge_x_tb;
   end
 
   // BANKS, ONE QUERY AT A TIME
+  // Each request is answered LATENCY cycles later, prefix word then suffix word, as a bank does
+  localparam int LATENCY = 40;
+
   int serving = -1;
+  int serving_bank = 0;
+  int cycle = 0;
   int chunk = 0;
+  int due [$];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && serving >= 0 && part_req[serving_bank]) begin
+      due.push_back(cycle + LATENCY);
+    end
+  end
+
+  initial begin
+    logic [PART_W-1:0] word;
+    forever begin
+      @(negedge clk);
+      if (due.size() != 0 && due[0] == cycle) begin
+        void'(due.pop_front());
+        for (int lane = 0; lane < LANES; lane++) begin
+          word[32*lane +: 32] = query_word[serving][F_ACC_P + LANES * chunk + lane];
+        end
+        part_data[serving_bank]  = word;
+        part_valid[serving_bank] = 1'b1;
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+          word[32*lane +: 32] = query_word[serving][F_ACC_S + LANES * chunk + lane];
+        end
+        part_data[serving_bank] = word;
+        chunk++;
+        @(negedge clk);
+        part_valid[serving_bank] = 1'b0;
+      end
+    end
+  end
 
   initial begin
     part_ready = '0;
@@ -169,10 +208,11 @@ module top_merge_x_tb;
     rst_n = 1'b1;
 
     for (int query = 0; query < QUERIES; query++) begin
-      int                bank;
-      logic [PART_W-1:0] word;
-      bank    = query_word[query][F_BANK];
-      serving = query;
+      int bank;
+      bank         = query_word[query][F_BANK];
+      serving      = query;
+      serving_bank = bank;
+      chunk        = 0;
       @(negedge clk);
       part_tag[bank]   = query_word[query][F_TAG][TAG_W-1:0];
       part_t0[bank]    = query_word[query][F_T0][7:0];
@@ -182,26 +222,12 @@ module top_merge_x_tb;
       part_m_s[bank]   = query_word[query][F_M_S];
       part_l_s[bank]   = query_word[query][F_L_S];
       part_ready[bank] = 1'b1;
-      for (chunk = 0; chunk < CHUNKS; chunk++) begin
-        while (!part_req[bank]) begin
-          @(negedge clk);
-        end
-        repeat (3) @(negedge clk);
-        for (int lane = 0; lane < LANES; lane++) begin
-          word[32*lane +: 32] = query_word[query][F_ACC_P + LANES * chunk + lane];
-        end
-        part_data[bank]  = word;
-        part_valid[bank] = 1'b1;
-        @(negedge clk);
-        for (int lane = 0; lane < LANES; lane++) begin
-          word[32*lane +: 32] = query_word[query][F_ACC_S + LANES * chunk + lane];
-        end
-        part_data[bank] = word;
-        @(negedge clk);
-        part_valid[bank] = 1'b0;
-      end
       while (!part_release[bank]) begin
         @(negedge clk);
+      end
+      if (chunk != CHUNKS) begin
+        $display("FAIL part_release after %0d chunks", chunk);
+        errors++;
       end
       @(negedge clk);
       part_ready[bank] = 1'b0;
