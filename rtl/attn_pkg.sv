@@ -2,7 +2,7 @@
 package attn_pkg;
 
   // SIZING
-  localparam int LANES      = 8;                  // dot-product lanes per bank, 8 or 4
+  localparam int LANES      = 4;                  // dot-product lanes per bank, 8 or 4
   localparam int DIM        = 64;                 // head dimension
   localparam int CHUNKS     = DIM / LANES;        // cycles per token
   localparam int CHUNK_W    = LANES * 8;          // bits of one E4M3 chunk
