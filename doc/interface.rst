@@ -6,7 +6,7 @@ The unit has three AXI4-Stream ports on the core clock (KV fill in, query in, re
 Top ports
 ---------
 
-All stream ports are on ``clk``. Widths are at LANES = 8 and do not change with LANES.
+All stream ports are on ``clk``. Their widths do not change with LANES.
 
 ================== ===== ======= =====================================================
 Port               Dir   Width   Use
@@ -131,9 +131,9 @@ Query ring                                      A bank joins at the next token b
                                                 number of banks may be on the ring, each from its own t0.
 Accumulator slots                               A bank holds four slot pairs. A bank with no free pair waits
                                                 before joining the ring. The order of slot use is free.
-Read-out stall against broadcast V              A read-out stall is taken only while the bank reads K from its
-                                                own store or is idle, and the stall reaches the PV path only in
-                                                cycles that read V from the bank's own store.
+Read-out stall against broadcast V              A read-out stall is taken only while the bank is off the ring.
+                                                The bubble follows every ring chunk already issued through the
+                                                V delay line, so it never meets broadcast V.
 Merge arbitration                               Round robin over the banks with a partial ready, starting after
                                                 the bank last served, and only while the result buffer is free.
 AHB access during a core reset                  ERROR response, two cycles. An access that is outstanding when
@@ -221,9 +221,9 @@ clk                in    1
 ctl_rst_n          in    1         synchronous core reset from the top's synchronizer
 bc_valid           in    1         the ring runs: a prefix is loaded
 bc_token           in    8         K token of this chunk
-bc_chunk           in    3         chunk index within the token (LANES = 8)
-bc_k_data          in    64        K chunk (LANES bytes)
-bc_v_data          in    64        V chunk of token bc_token - V_LAG, same chunk index
+bc_chunk           in    4         chunk index within the token (CHUNKS = 16)
+bc_k_data          in    32        K chunk (LANES bytes)
+bc_v_data          in    32        V chunk of token bc_token - V_LAG, same chunk index
 fill_valid         in    1         suffix fill beat
 fill_kv            in    1         0 K, 1 V
 fill_addr          in    8         beat index in the packet: token addr[7:1], half addr[0]
@@ -238,8 +238,8 @@ query_data         in    256
 query_tag          in    8
 query_len          in    8         S, already clamped to 128
 query_credit       out   1         one pulse when a queue entry frees; 32 credits per bank
-part_ready         out   1         the oldest finished query's partials wait for the merge
-part_tag           out   8         stable while part_ready is high
+part_ready         out   1         the oldest unreleased query's partials are complete and the bank is off the ring
+part_tag           out   8         stable from the rise of part_ready until part_release
 part_t0            out   8
 part_empty         out   1         S = 0
 part_m_p           out   32        prefix running max, signed
@@ -248,7 +248,7 @@ part_m_s           out   32
 part_l_s           out   32
 part_req           in    1         pulse: read out the next chunk of both partials
 part_valid         out   1         one pulse for the prefix word, then one for the suffix word
-part_data          out   256       LANES FP32 accumulators, lane i in bits [32i+31:32i]
+part_data          out   128       LANES FP32 accumulators, lane i in bits [32i+31:32i]
 part_release       in    1         pulse: the merge has taken the last word
 sts_prefix_done    out   1         pulse: a prefix pass has taken its last broadcast V chunk
 sts_busy           out   1         a query, pass, suffix fill or partial is in the bank
@@ -261,6 +261,15 @@ scan_in            in    8
 scan_out           out   8
 ================== ===== ========= ====================================================================
 
-The bank answers every part_req with two words, also for S = 0, where the suffix word is zero. After part_release the bank lowers part_ready, or presents the next query's header, within 8 cycles, and the merge reads part_ready again no sooner than 20 cycles after part_release.
+Widths in the table are at LANES = 4, the built value.
+
+Partial read-out follows these rules:
+
+* part_ready rises when the oldest unreleased query's partials are complete and the bank is off the ring. It falls after the last word of a read-out, or before any request has come when the bank loads its next query for the ring (a withdrawal).
+* After a withdrawal the bank stays off the ring for 6 cycles, and serves in full a read-out whose first part_req reaches the bank at most 5 cycles after the last cycle of part_ready high. The merge sends its first part_req 3 cycles after the part_ready cycle it acted on.
+* A read-out is exactly CHUNKS requests in chunk order, at least 16 cycles apart over all banks. Any number of them may be outstanding. Once the first has arrived, the bank does not join the ring until it has issued all their reads.
+* The prefix word's part_valid comes exactly CHUNKS * V_LAG + 8 cycles after part_req at the bank port (72 at LANES = 4), and the suffix word follows in the next cycle. For S = 0 the suffix word is zero.
+* part_release follows the last word. The next query can be offered 2 cycles later, and the merge reads part_ready again no sooner than 20 cycles after part_release.
+* Any other part_req is a protocol error, and an assertion in the bank fires on it.
 
 The bank's fill, query and partial ports use credits and pulses so that no combinational path crosses the bank edge. After a packet's last beat the top sends no beat of the next packet to the same store until every credit has returned, and the bank's limit then refers to the next packet.

@@ -6,7 +6,7 @@ Architrave-ATTN computes decode attention for a batch of requests that share one
 Operation
 ---------
 
-A batch starts with a prefix fill of 1,024 beats on the fill stream (a K packet, then a V packet). Once its last beat is written the top reads the prefix round and round, one token every CHUNKS = 64/LANES cycles (8 at LANES = 8), and sends one K chunk and one V chunk (LANES bytes each) to all four banks every cycle. V trails K by V_LAG = 4 tokens.
+A batch starts with a prefix fill of 1,024 beats on the fill stream (a K packet, then a V packet). Once its last beat is written the top reads the prefix round and round, one token every CHUNKS = 64/LANES cycles (16 at LANES = 4, the built value), and sends one K chunk and one V chunk (LANES bytes each) to all four banks every cycle. V trails K by V_LAG = 4 tokens.
 
 Queries arrive on the query stream, two beats each. Each bank queues up to 32 in arrival order. A bank with a query waiting and a free slot pair joins the ring at the next token boundary (token t0), takes 256 tokens of K and leaves. It then runs the suffix pass of the same query over its own store at the same rate, and joins the ring again for its next query. The V side of the bank follows its K side exactly CHUNKS * V_LAG cycles later, so the prefix V tail arrives from the broadcast while the K side already reads the suffix. No bank waits for another.
 
@@ -18,6 +18,11 @@ Flow control is by ownership and every decision is taken from registers:
 * Each bank's K and V suffix stores are owned separately. A fill may write token t once the running pass has read token t for the last time, so the write pointer trails the read pointer. A pass read has priority over a fill write on a macro. A suffix pass starts once its S tokens of K and V are written.
 * Suffix packets follow the order of the whole query stream. With per-bank order alone, a full queue in one bank can hold a fill that another bank needs, and both streams stop.
 * A full query queue holds query TREADY low. A bank with no free slot pair, or a merge held by a stalled result stream, waits before joining the ring.
+
+Sizing
+------
+
+LANES sits in the package and may be 8 or 4, the values in the specification's range that divide 64. The first synthesis of the bank at LANES = 8 gave 59,300 cells (41,400 without the flow's buffers) and 73% utilization in the 150 x 151 um outline, against the plan's 26,000 cells and 53%. At LANES = 4 the PV path and the dot-product array halve, so the unit is built at LANES = 4, the value nearer the plan. A bank then completes a query-key pair every 16 cycles, and a prefix pass takes 4,096 cycles. The counts of both syntheses are kept in runs/.
 
 Units
 -----
@@ -53,16 +58,16 @@ Memory maps
 Broadcast and V_LAG
 -------------------
 
-The broadcast takes four cycles from the prefix address to every bank's operand register: the address register (edge 0), the macro's capture (edge 1), R1 with the 256-to-64 select beside the macros (edge 2), R2 in the spine facing the banks (edge 3) and the bank's operand register (edge 4). K0 is read at chunk 0 and K1 at chunk 4 of each token, and a macro's output holds until its next read, so each prefix macro is read every 8 cycles.
+The broadcast takes four cycles from the prefix address to every bank's operand register: the address register (edge 0), the macro's capture (edge 1), R1 with the 256-to-64 select beside the macros (edge 2), R2 in the spine facing the banks (edge 3) and the bank's operand register (edge 4). K0 is read at the first chunk and K1 at the middle chunk of each token (chunks 0 and 8 at LANES = 4), and a macro's output holds until its next read, so each prefix macro is read once a token.
 
-V_LAG is set by the score pipeline. The p and D of a token leave the score unit SCORE_LAT cycles after the token's last K chunk, and its first V chunk reaches the PV path CHUNKS * V_LAG cycles after its first K chunk. With up to two read-out bubbles inside a token, V_LAG = 4 (32 cycles at LANES = 8) leaves room for SCORE_LAT up to 18 cycles plus the FIFO write.
+V_LAG is set by the score pipeline. The p and D of a token leave the score unit SCORE_LAT cycles after the token's last K chunk, and its first V chunk reaches the PV path CHUNKS * V_LAG cycles after its first K chunk. With up to two read-out bubbles inside a token, V_LAG = 4 (32 cycles at LANES = 8, 64 at LANES = 4) leaves room for the score unit's SCORE_LAT of 15 cycles plus the FIFO write.
 
 Read-out
 --------
 
-At LANES = 8 the accumulator read port is busy in every cycle of a pass. A read-out operation therefore replaces a chunk in the pipeline: the K side inserts a bubble, and the bubble reaches the PV path CHUNKS * V_LAG cycles later, where the read-out takes the read port. A bubble is inserted only while the K side reads its own store (a suffix pass) or the bank is idle, so the PV path sees it only in a cycle that reads V from the own store. Broadcast V is never stalled, because the ring never stops.
+The accumulator read port is busy in every cycle of a pass at LANES = 8, and in every other cycle at LANES = 4. A read-out operation therefore replaces a chunk in the pipeline: the K side inserts a bubble, and the bubble reaches the PV path CHUNKS * V_LAG cycles later, where the read-out takes the read port. A bubble is inserted only while the bank is off the ring (a suffix pass, a wait for a suffix fill, or idle). The bubble follows every ring chunk already issued through the delay line, so the PV path never sees it in a cycle that carries broadcast V. Broadcast V is never stalled, because the ring never stops.
 
-The merge sends one read-out request at a time, at least 16 cycles apart, and the bank answers each with the prefix word and the suffix word of one chunk. A query's 16 read-out cycles fall in the next query's suffix pass (0.5% at S = 128). A bank with short suffixes waits idle for its read-out, about 130 cycles a query at S = 0, and longer while the merge serves other banks. We record that cost and do not budget it.
+The merge sends the CHUNKS requests of a read-out 16 cycles apart without waiting for the words, and each request returns the prefix word and the suffix word of one chunk CHUNKS * V_LAG + 8 cycles later. A query's read-out normally falls in the next query's suffix pass (32 stall cycles at LANES = 4, 0.5% at S = 128). When the bank wants to join the ring while its partials wait unread, it withdraws part_ready and waits 6 cycles for a request already in flight; once a read-out has begun it finishes before the bank joins. A bank with short suffixes waits idle for its read-out, about CHUNKS * V_LAG + 8 + 16 * CHUNKS cycles a query at S = 0 and longer while the merge serves other banks. We record that cost (mixed_cycles_per_pair) and do not budget it.
 
 Numerics
 --------
@@ -174,4 +179,4 @@ Logic per stage. Of the 1,000 ps period, 30 ps go to uncertainty, about 45 ps to
 
 Power and IR drop. The specification's 3% limit applies at 1.25 times the peak workload's power, and static drop scales with current, so 2.4% holds at the workload's own power. It is shared as 1.9% at the top and 0.5% in the bank, because the drops of the two levels add. Macro power counts at the every-cycle figures: 24 mW at the top and 27 mW in each bank, 132 mW in all, with about 50 mW of logic on 0.126 mm2. Bumps on a 50 um pitch in a VDD and VSS checkerboard give each rail one bump every 5,000 um2. Each bump is a pad of about 20 um, given to sign-off as the points where it meets the M9 straps beneath it, with M8 and M9 as wide straps under every bump row. An early IR run on the placed top checks the split before routing.
 
-Throughput. At LANES = 8 a bank completes one query-key pair every 8 cycles in the ideal. At S = 128, the wait for a token boundary (up to 7 cycles), the 16 read-out cycles and any fill gap must cost under 5% of the 3,072 cycles of a query.
+Throughput. A bank completes one query-key pair every 64/LANES cycles in the ideal (16 at LANES = 4). At S = 128, the wait for a token boundary (up to 15 cycles), the 32 read-out cycles and any fill gap must cost under 5% of the 6,144 cycles of a query. The workload measures the sustained rate per bank between results, leaving out the first result (its read-out waits for the next query's suffix pass) and the last (read out at once, with no next query), and records the end-to-end figure beside it.
