@@ -1,0 +1,31 @@
+set clk_period 1000
+set hclk_period 2000
+set test_level 0
+set fill_budget 500
+set query_budget 400
+set result_budget 450
+set ahb_budget 800
+source constraints/attn_top_common.sdc
+
+# CLOCK CROSSINGS
+# clk, hclk and tck are asynchronous. Every crossing goes through a two-flop synchronizer or is held data qualified
+# by a synchronized level, so one core period bounds the skew between them.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# No hold relation exists between asynchronous clocks. The synchronizers take care of metastability.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# RESETS
+# Each reset is referenced to the clock of the synchronizer that releases it, so that its bound has a start.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival hclk] 0 [get_ports hresetn]
+set_input_delay {*}[at_mean_arrival tck] 0 [get_ports trst_n]
+# rst_n, hresetn and trst_n assert asynchronously and are released through synchronizers (trst_n clears the TAP
+# directly), so they are bounded like the crossings and have no hold relation.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn trst_n}]
+set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]

@@ -1,0 +1,60 @@
+export DESIGN_NAME     = attn_bank
+export DESIGN_NICKNAME = attn_bank
+export PLATFORM        = asap7
+
+export ATTN_ROOT      ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR        = $(ATTN_ROOT)/flow
+export PDK_VIEWS       = $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+ATTN_RTL              ?= $(ATTN_ROOT)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv,$(wildcard $(ATTN_ROOT)/rtl/*.sv))
+export VERILOG_FILES   = $(ATTN_RTL)
+export SDC_FILE        = $(ATTN_ROOT)/constraints/attn_bank_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# MACROS
+BANK_MACROS            = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(BANK_MACROS),$(PDK_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(BANK_MACROS),$(PDK_VIEWS)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ASAP7_USE_VT            = LVT RVT SLVT
+
+# FLOORPLAN
+export DIE_AREA        = 0 0 150.012 151.2
+export CORE_AREA       = 1.08 1.08 148.932 150.12
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_bank/macros.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL         = $(FLOW_DIR)/attn_bank/pdn.tcl
+export IO_CONSTRAINTS  = $(FLOW_DIR)/attn_bank/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY   = 0.55
+export IO_PLACER_H     = M4
+export IO_PLACER_V     = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export SCAN_CHAINS     = 8
+export TNS_END_PERCENT = 100
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,36 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUS BANDS
+# A third of the M6 tracks belongs to the cluster buses that cross the unit. Five bands of 160 tracks, symmetric
+# about the bank's middle so that a mirrored bank (MX) keeps them in place, are blocked for the bank's own M6
+# wires, and the M6 straps stay out of them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set band_pitch [expr {30 * $dbu}]
+set band_half [expr {80 * 64 * $dbu / 1000}]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach step {-2 -1 0 1 2} {
+  set centre [expr {$middle + $step * $band_pitch}]
+  odb::dbObstruction_create $block $m6 [$die xMin] [expr {$centre - $band_half}] [$die xMax] [expr {$centre + $band_half}]
+}
+
+# CORE GRID
+define_pdn_grid -name bank -voltage_domains CORE -pins M6
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+# MACRO GRID
+# The macros' supply pins are M4 stripes across the whole macro. The core grid's M5 straps cross them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {2.16 2.16 2.16 2.16} -default
+add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,0 +1,69 @@
+export DESIGN_NAME     = attn_top
+export DESIGN_NICKNAME = attn_top
+export PLATFORM        = asap7
+
+export ATTN_ROOT      ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR        = $(ATTN_ROOT)/flow
+export PDK_VIEWS       = $(FLOW_HOME)/platforms/asap7
+FLOW_BUILD            ?= $(ATTN_ROOT)/build/flow
+BANK_VIEWS            ?= $(FLOW_BUILD)/attn_bank/abstract
+
+# SOURCES
+ATTN_RTL              ?= $(ATTN_ROOT)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv,$(wildcard $(ATTN_ROOT)/rtl/*.sv))
+export VERILOG_FILES   = $(ATTN_RTL)
+export SDC_FILE        = $(ATTN_ROOT)/constraints/attn_top_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# MACROS
+# The bank is read as the abstract and Liberty written from its placed database.
+export ADDITIONAL_LEFS = $(PDK_VIEWS)/lef/fakeram7_256x256.lef $(BANK_VIEWS)/attn_bank.lef
+# Synthesis also reads the bank's own macros, because slang checks the bank's sources even though the bank
+# itself stays a black box.
+export ADDITIONAL_LIBS = $(PDK_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(BANK_VIEWS)/attn_bank_slow.lib \
+  $(foreach m,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(PDK_VIEWS)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.* attn_bank
+
+# CORNERS
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PDK_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(BANK_VIEWS)/attn_bank_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PDK_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(BANK_VIEWS)/attn_bank_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ASAP7_USE_VT            = LVT RVT SLVT
+
+# FLOORPLAN
+export DIE_AREA        = 0 0 310.014 403.92
+export CORE_AREA       = 1.08 1.08 308.934 402.84
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_top/macros.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL         = $(FLOW_DIR)/attn_top/pdn.tcl
+export POST_PDN_TCL    = $(FLOW_DIR)/attn_top/bumps.tcl
+export BUMP_PITCH      = 50
+export BUMP_PAD        = 20
+export IO_CONSTRAINTS  = $(FLOW_DIR)/attn_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY   = 0.55
+export IO_PLACER_H     = M4 M6
+export IO_PLACER_V     = M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# Repair puts repeaters on the long nets over the banks, up to 75 um from the nearest row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export SCAN_CHAINS     = 32
+export TNS_END_PERCENT = 100
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,78 @@
+ATTN_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(ATTN_ROOT)/build/flow
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_BANK = $(ORFS) DESIGN_CONFIG=$(ATTN_ROOT)/flow/attn_bank/config.mk WORK_HOME=$(FLOW_BUILD)/attn_bank
+ORFS_TOP  = $(ORFS) DESIGN_CONFIG=$(ATTN_ROOT)/flow/attn_top/config.mk WORK_HOME=$(FLOW_BUILD)/attn_top \
+  FLOW_BUILD=$(FLOW_BUILD)
+
+BANK_RESULTS = $(FLOW_BUILD)/attn_bank/results/asap7/attn_bank/base
+BANK_VARS    = $(FLOW_BUILD)/attn_bank/objects/asap7/attn_bank/base/vars.tcl
+BANK_GP      = $(BANK_RESULTS)/3_3_place_gp.odb
+BANK_PLACED  = $(BANK_RESULTS)/3_6_place_repair_timing.odb
+BANK_VIEWS   = $(FLOW_BUILD)/attn_bank/abstract
+TOP_RESULTS  = $(FLOW_BUILD)/attn_top/results/asap7/attn_top/base
+TOP_VARS     = $(FLOW_BUILD)/attn_top/objects/asap7/attn_top/base/vars.tcl
+TOP_PLACED   = $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# $(call openroad,environment,script)
+openroad = cd $(ATTN_ROOT) && $(1) openroad -no_init -exit flow/$(2)
+
+.PHONY: flow-bank-synth flow-bank-floorplan flow-bank-gp flow-bank-place flow-bank-abstract \
+        flow-top-synth flow-top-place ci-flow flow-check flow-images flow-clean
+
+# BANK
+flow-bank-synth:
+	$(ORFS_BANK) synth
+
+flow-bank-floorplan: flow-bank-synth
+	$(ORFS_BANK) floorplan
+
+flow-bank-gp: flow-bank-floorplan
+	$(ORFS_BANK) $(BANK_GP) vars
+
+flow-bank-place: flow-bank-gp
+	$(ORFS_BANK) place place_repair_timing
+	$(call openroad,VARS=$(BANK_VARS) ODB=$(BANK_PLACED) SDC=constraints/attn_bank_func.sdc,report_place.tcl) \
+	  | tee $(FLOW_BUILD)/attn_bank/place_report.txt
+
+flow-bank-abstract: flow-bank-place
+	for corner in slow typical fast; do \
+	  $(call openroad,ABSTRACT_CORNER=$$corner VARS=$(BANK_VARS) ODB=$(BANK_PLACED) SDC=constraints/attn_bank_func.sdc \
+	    OUT=$(BANK_VIEWS),write_abstract.tcl) || exit 1; \
+	done
+
+# TOP
+flow-top-synth:
+	$(ORFS_TOP) synth
+
+flow-top-place: flow-bank-abstract flow-top-synth
+	$(ORFS_TOP) floorplan place place_repair_timing vars
+	$(call openroad,VARS=$(TOP_VARS) ODB=$(TOP_PLACED) SDC=constraints/attn_top_func.sdc,report_place.tcl) \
+	  | tee $(FLOW_BUILD)/attn_top/place_report.txt
+
+# CHECKS
+# CI takes the bank through global placement, reads that database with each mode's SDC, and holds it to the
+# floorplan and scan targets.
+ci-flow: flow-bank-gp
+	for mode in func shift mbist; do \
+	  $(call openroad,VARS=$(BANK_VARS) ODB=$(BANK_GP) SDC=constraints/attn_bank_$$mode.sdc,ci_checks.tcl) || exit 1; \
+	done
+	$(call openroad,LEVEL=attn_bank VARS=$(BANK_VARS) ODB=$(BANK_GP),check_floorplan.tcl)
+
+flow-check:
+	$(call openroad,LEVEL=attn_bank VARS=$(BANK_VARS) ODB=$(BANK_PLACED),check_floorplan.tcl)
+	$(call openroad,LEVEL=attn_top VARS=$(TOP_VARS) ODB=$(TOP_PLACED),check_floorplan.tcl)
+
+flow-images:
+	cd $(ATTN_ROOT) && ODB=$(BANK_PLACED) PNG=runs/attn_bank_place.png WIDTH=600 openroad -python -exit flow/layout_image.py
+	cd $(ATTN_ROOT) && ODB=$(TOP_PLACED) PNG=runs/attn_top_place.png WIDTH=620 openroad -python -exit flow/layout_image.py
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/attn_bank $(FLOW_BUILD)/attn_top

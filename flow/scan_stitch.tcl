@@ -1,0 +1,201 @@
+proc clock_net {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+
+# clock net and active edge
+proc branch {flop} {
+  return "[[clock_net $flop] getName] [string range [[$flop getMaster] getName] 0 3]"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc split_even {items parts} {
+  set total [llength $items]
+  set pieces {}
+  for {set i 0} {$i < $parts} {incr i} {
+    set from [expr {$i * $total / $parts}]
+    set to [expr {($i + 1) * $total / $parts - 1}]
+    lappend pieces [lrange $items $from $to]
+  }
+  return $pieces
+}
+
+proc lockup_latch {block launch name} {
+  regexp {_ASAP7_75t_(L|R|SL)$} [[$launch getMaster] getName] -> flavor
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_$flavor] $name]
+  [$latch findITerm CLK] connect [clock_net $launch]
+  [$latch findITerm D] connect [[$launch findITerm QN] getNet]
+  lassign [$launch getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $net
+  return $net
+}
+
+# The flops of one clock branch stay together, and a DLLx1 clocked by the launching branch sits at every change
+# of branch. SDFH has only QN, so every chain inverts.
+proc stitch {block flops start_net label {last_branch ""}} {
+  set by_branch [dict create]
+  foreach flop $flops {
+    dict lappend by_branch [branch $flop] $flop
+  }
+  set last_branch "$last_branch SDFH"
+  if {[dict exists $by_branch $last_branch]} {
+    set tail [dict get $by_branch $last_branch]
+    dict unset by_branch $last_branch
+    dict set by_branch $last_branch $tail
+  }
+  set ordered [concat {*}[dict values $by_branch]]
+  set net $start_net
+  set previous ""
+  set latches 0
+  foreach flop $ordered {
+    if {$previous ne "" && [branch $previous] ne [branch $flop]} {
+      set net [lockup_latch $block $previous ${label}_lockup$latches]
+      incr latches
+    }
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$flop getName]_scan_qn]
+      [$flop findITerm QN] connect $net
+    }
+    set previous $flop
+  }
+  return [list $net $latches $previous]
+}
+
+# lockup latch from the RTL
+proc rtl_lockup {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# scan_out leaves its RTL tie for the end of the chain
+proc drive_port {block port net} {
+  set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
+  if {$old eq $net} { return }
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old getITerms]] == 1
+          && [llength [$old getBTerms]] == 1} {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  $bterm disconnect
+  $bterm connect $net
+  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round(10 * $dbu)}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "attn_bank"} { lappend banks $inst }
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+
+# CHAINS
+set chains $::env(SCAN_CHAINS)
+set lengths {}
+set latches 0
+if {[llength $banks] == 0} {
+  # Each chain ends on the free-running clock, so that scan_out never hangs on a gated register.
+  set root [[[$block findBTerm clk] getNet] getName]
+  set chain 0
+  foreach piece [split_even [serpentine $flops $band] $chains] {
+    set start [[$block findBTerm scan_in\[$chain\]] getNet]
+    lassign [stitch $block $piece $start chain$chain $root] end count
+    drive_port $block scan_out\[$chain\] $end
+    lappend lengths [llength $piece]
+    incr latches $count
+    incr chain
+  }
+} else {
+  # Top segments: the flops are split at their median y and then each half at its median x, and each quarter
+  # feeds the bank nearest to it.
+  set per_bank [expr {$chains / [llength $banks]}]
+  set quarters {}
+  foreach half [split_even [lsort -command {apply {{a b} {expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}}}} $flops] 2] {
+    lappend quarters {*}[split_even [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $half] 2]
+  }
+  set bank_index 0
+  foreach bank $banks {
+    lassign [centre $bank] bank_x bank_y
+    set nearest 0
+    set best ""
+    for {set q 0} {$q < [llength $quarters]} {incr q} {
+      set members [lindex $quarters $q]
+      if {![llength $members]} { continue }
+      set sum_x 0
+      set sum_y 0
+      foreach flop $members {
+        lassign [centre $flop] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set distance [expr {hypot($sum_x / [llength $members] - $bank_x, $sum_y / [llength $members] - $bank_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $q
+      }
+    }
+    set group [lindex $quarters $nearest]
+    lset quarters $nearest {}
+    set local 0
+    foreach piece [split_even [serpentine $group $band] $per_bank] {
+      set chain [expr {$bank_index * $per_bank + $local}]
+      set start [[$block findBTerm scan_in\[$chain\]] getNet]
+      set bank_in [$bank findITerm scan_in\[$local\]]
+      set entry [rtl_lockup [$bank_in getNet]]
+      if {$entry ne ""} {
+        # The RTL already holds a lockup latch on clk in front of the bank, so the segment ends on the root
+        # branch and feeds that latch.
+        [$entry findITerm D] disconnect
+        lassign [stitch $block $piece $start chain$chain [[[$entry findITerm CLK] getNet] getName]] end count
+        [$entry findITerm D] connect $end
+      } else {
+        lassign [stitch $block $piece $start chain$chain] end count last
+        if {$last ne ""} {
+          set end [lockup_latch $block $last chain${chain}_lockup_bank]
+          incr count
+        }
+        $bank_in disconnect
+        $bank_in connect $end
+      }
+      drive_port $block scan_out\[$chain\] [[$bank findITerm scan_out\[$local\]] getNet]
+      lappend lengths [llength $piece]
+      incr latches $count
+      incr local
+    }
+    incr bank_index
+  }
+}
+utl::info FLW 920 "Scan: [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $latches lockup latches."

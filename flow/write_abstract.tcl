@@ -1,0 +1,56 @@
+source $::env(VARS)
+
+# TIMING VIEW
+# Each corner gets a session of its own, because with several loaded every view takes the slow clock-to-output.
+set corner $::env(ABSTRACT_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+set ::clock_tree_built 0
+read_sdc $::env(SDC)
+# write_timing_model would add the clock port's driving cell to every arc, so the clock is driven ideally here.
+set_drive 0 [get_ports clk]
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+file mkdir $::env(OUT)
+write_timing_model -library_name attn_bank_$corner $::env(OUT)/attn_bank_$corner.lib
+
+if {$corner eq "slow"} {
+  # ABSTRACT
+  # The bank routes on M1 to M6 everywhere except in the M6 bus bands, which stay open for the top. The
+  # abstract writer blocks every occupied layer whole, so its M6 blockage is cut back to the space between the
+  # bands afterwards.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6} { lappend bands [list [$box yMin] [$box yMax]] }
+  }
+  set lef $::env(OUT)/attn_bank.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  set x1 [expr {[$die xMax] / double($dbu)}]
+  set from [expr {[$die yMin] / double($dbu)}]
+  set rects {}
+  foreach band [lsort -integer -index 0 $bands] {
+    lassign $band low high
+    lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" $from $x1 [expr {$low / double($dbu)}]]
+    set from [expr {$high / double($dbu)}]
+  }
+  lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" $from $x1 [expr {[$die yMax] / double($dbu)}]]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set obs [string first "  OBS" $text]
+  set m6_start [string first "    LAYER M6 ;" $text $obs]
+  if {$obs < 0 || $m6_start < 0} { utl::error FLW 950 "The abstract has no M6 blockage to cut back." }
+  regexp -start $m6_start -indices {    LAYER M6 ;\n(     RECT [^\n]*\n)+} $text span
+  set text [string replace $text {*}$span "    LAYER M6 ;\n[join $rects \n]\n"]
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
+}
