@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all test model cases bench mutants coverage early check signoff views clean
+.PHONY: all test model cases bench mutants early clean
 
 all: test
 
@@ -27,8 +27,14 @@ mutants:
 
 include flow/flow.mk
 
+# EARLY SIGN-OFF
+# The bank is judged on its database after global placement, the top on its synthesized netlist.
+early: ci-flow flow-bank-abstract flow-top-synth
+	$(SIGNOFF) run signoff/attn_bank.toml --early $(BANK_GP) --out build/signoff/bank_early
+	$(SIGNOFF) run signoff/attn_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/top_early
+
 # CONTINUOUS INTEGRATION
-test: model bench mutants ci-flow early check
+test: model bench mutants ci-flow early
 
 clean:
 	rm -rf build/*

@@ -20,6 +20,14 @@ sdc = ["constraints/attn_top_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/attn_top_mbist.sdc"]
 
+# SCAN PINS IN FUNCTION
+# The tester drives and strobes the scan pins at 40% of the period in every mode.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
@@ -41,7 +49,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "attn_bank"
 lef = "build/flow/attn_bank/abstract/attn_bank.lef"
 gds = "build/flow/attn_bank/results/asap7/attn_bank/base/6_final.gds"
-lib = { slow = "build/flow/attn_bank/abstract/attn_bank_slow.lib", fast = "build/flow/attn_bank/abstract/attn_bank_fast.lib" }
+lib = { slow = "build/flow/attn_bank/abstract/attn_bank_slow.lib", typical = "build/flow/attn_bank/abstract/attn_bank_typical.lib", fast = "build/flow/attn_bank/abstract/attn_bank_fast.lib" }
 
 # SCAN
 [[inserted]]
