@@ -25,7 +25,7 @@ The plan was reviewed against the specification before design work started. Each
    * - 3
      - A read-out stall early in a suffix pass froze the PV path while broadcast V still arrived, and the chunk was lost. At LANES = 8 a prefix pass leaves no free read cycle.
      - high
-     - A read-out stall is taken only while K and V both come from the bank's own stores or the bank is idle. The merge paces the read-out, and the idle cost of short suffixes is recorded.
+     - A read-out stall is taken only while the bank is off the ring, and its bubble follows every ring chunk through the V delay line, so it never meets broadcast V. The merge paces the read-out, and the idle cost of short suffixes is recorded.
      - Bank assertion that no stall meets a broadcast V chunk, +test=mixed with S = 0 and 1, +test=workload
    * - 4
      - Four suffixes of 128 tokens had to be filled within one 2,048-cycle prefix pass, and every missing DMA beat delayed every bank.
@@ -71,7 +71,7 @@ The plan was reviewed against the specification before design work started. Each
      - 64/LANES is not an integer for LANES = 5 to 7, and at LANES = 4 the accumulator map used two macros and fitted only four slots.
      - medium
      - LANES is 8 or 4. At 4 each slot lies in one macro pair, slots 0 to 3 in macros 0 and 1 and slots 4 to 7 in macros 2 and 3.
-     - Bank synthesis at LANES = 4 recorded in runs/ with its cell count
+     - Bank syntheses at LANES = 8 and 4 recorded in runs/ with their cell counts. The unit is built at LANES = 4.
    * - 13
      - A query sent for the next prefix was served with the old one, because nothing tied a query to a prefix.
      - high
@@ -81,9 +81,9 @@ The plan was reviewed against the specification before design work started. Each
      - With suffix fills ordered per bank, a fill for a bank whose queue is full blocks the fill stream while the query stream waits for another bank's fill, and both streams stop.
      - high
      - Suffix fills follow the order of the whole query stream. Fill ingress checks the order and reports a break in IRQ_STATUS.FILL_ORDER.
-     - +test=stress (fills in query-stream order under backpressure), +test=ahb (an out-of-order fill sets FILL_ORDER)
+     - +test=batch (suffix fills lagging in query-stream order over all banks, and a wrong order that sets FILL_ORDER), +test=stress
    * - 15
      - A core reset while TCK is stopped left the tck-side MBIST request set. MBIST then ran once the unit was idle again and erased the newly loaded prefix.
      - high
      - The tck-side request flop is cleared asynchronously by rst_n as well as by trst_n.
-     - +test=reset_core (core reset with TCK stopped, then a prefix load and queries), +test=tap_mbist
+     - +test=batch (core reset with TCK stopped and the request high, then a prefix load that survives), MBIST handshake unit test
