@@ -168,15 +168,29 @@ Five March C- controllers (four banks and the top) run {up(w0); up(r0,w1); up(r1
 Floorplan
 ---------
 
-Bank. The bank's macros take 8,110 um2 (four 256x128 at 1,404 um2, one 64x256 at 1,556 um2 and four 64x64 register files at 234 um2). Its cells, after scan and repair, take about 3,900 um2. At the specification's 53% utilization that gives 22,650 um2, so the bank is about 150 x 151 um. Every pin lies on one edge (south in R0). The macros lie along the far edge and the sides with their pin edges toward the logic and about 12 um of access channel in front: the K stores and the query store beside the dot-product lanes, the V stores and the accumulators beside the PV lanes. The logic band runs along the pin edge. Signals and supply stay on M1 to M6, and a third of the M6 tracks stays free as routing-blockage bands for the cluster buses.
+Bank. The bank's macros take 8,110 um2 (four 256x128 at 1,404 um2, one 64x256 at 1,556 um2 and four 64x64 register files at 234 um2). The plan expected about 3,900 um2 of cells after scan and repair, which gave a 150 x 151 um outline at 53%. The placed bank at LANES = 4 has 6,290 um2 of cells (6,832 scan flops, each with an inverter on QN, make up most of the difference), so at the specification's 53% the core needs (8,110 + 6,290) / 0.53 = 27,170 um2. The bank is 167.0 x 166.9 um with a core of 164.9 x 164.7 um. Every pin lies on one edge (south in R0). The macros lie along the far edge and the sides with their pin edges toward the logic and about 12 um of access channel in front: the K stores and the query store beside the dot-product lanes, the V stores and the accumulators beside the PV lanes. The logic band runs along the pin edge. Signals and supply stay on M1 to M6, and a third of the M6 tracks stays free as routing-blockage bands for the cluster buses.
 
-Top. Two rows of two banks with a spine of about 100 um between them give 2 x 150 + 8 + 4 = 312 um by 2 x 151 + 100 + 2 = 404 um (aspect 1.29). The banks are mirrored (R0 and MY above, MX and R180 below) so that every bank pin edge faces the spine, and the channel between the two banks of a row is 8 um. The four prefix macros (84 um tall) sit in the middle of the spine in facing pairs, with R1 in their shared pin channels and R2 near the centre. Ingress, dispatch, control, TAP and MBIST sit west of them, merge and egress east. Top signals use up to M7, and M8 and M9 carry supply only.
+Top. Two rows of two banks with a spine of about 100 um between them give 2 x 167.0 + 7.8 + 2.2 = 344.0 um by 2 x 166.9 + 99.4 + 2.2 = 435.2 um (aspect 1.27). The banks are mirrored (R0 and MY above, MX and R180 below) so that every bank pin edge faces the spine, and the channel between the two banks of a row is 7.8 um, within the 12 um allowed. The four prefix macros (84 um tall) sit in the middle of the spine in facing pairs, with R1 in their shared pin channels and R2 near the centre. Ingress, dispatch, control, TAP and MBIST sit west of them, merge and egress east. Top signals use up to M7, and M8 and M9 carry supply only.
 
 Budgets
 -------
 
 Logic per stage. Of the 1,000 ps period, 30 ps go to uncertainty, about 45 ps to the 5% data derate, about 25 ps to the clock derate on paths between levels and about 110 ps to the scan flop (SDFH clock to QN of 73 to 94 ps at SS plus 22 to 30 ps of setup). That leaves about 790 ps, and every pipeline cut is sized for it.
 
-Power and IR drop. The specification's 3% limit applies at 1.25 times the peak workload's power, and static drop scales with current, so 2.4% holds at the workload's own power. It is shared as 1.9% at the top and 0.5% in the bank, because the drops of the two levels add. Macro power counts at the every-cycle figures: 24 mW at the top and 27 mW in each bank, 132 mW in all, with about 50 mW of logic on 0.126 mm2. Bumps on a 50 um pitch in a VDD and VSS checkerboard give each rail one bump every 5,000 um2. Each bump is a pad of about 20 um, given to sign-off as the points where it meets the M9 straps beneath it, with M8 and M9 as wide straps under every bump row. An early IR run on the placed top checks the split before routing.
+Power and IR drop. The specification's 3% limit applies at 1.25 times the peak workload's power, and static drop scales with current, so 2.4% holds at the workload's own power. It is shared as 1.9% at the top and 0.5% in the bank, because the drops of the two levels add. Macro power counts at the every-cycle figures: 24 mW at the top and 27 mW in each bank, 132 mW in all, with about 50 mW of logic on 0.150 mm2. Bumps on a 50 um pitch in a VDD and VSS checkerboard give each rail one bump every 5,000 um2. Each bump is a pad of about 20 um, given to sign-off as the points where it meets the M9 straps beneath it, with M8 and M9 as wide straps under every bump row. An early IR run on the placed top checks the split before routing.
+
+Bank ports. Every bank port except scan_en and test_mode is registered on both sides of the bank edge, so each net that crosses it runs from one register to the next within a cycle. We split the cycle at the bank pin and give the outside part to the top as the bank's input and output delay (330 ps maximum, 0 minimum, against the mean clock arrival, in every mode):
+
+======================================================================== =====
+Part                                                                     ps
+======================================================================== =====
+top register clock to QN (SDFHx1 at SS, 5% late derate)                  95
+wire from a spine register to the farthest bank pin (about 200 um, M5/M6) 150
+clock derate between the levels                                          25
+margin from placement to routed parasitics                               60
+budget                                                                   330
+======================================================================== =====
+
+The bank keeps 1,000 - 30 - 330 = 640 ps for its own side of each crossing net, which leaves room to place port registers away from the pins.
 
 Throughput. A bank completes one query-key pair every 64/LANES cycles in the ideal (16 at LANES = 4). At S = 128, the wait for a token boundary (up to 15 cycles), the 32 read-out cycles and any fill gap must cost under 5% of the 6,144 cycles of a query. The workload measures the sustained rate per bank between results, leaving out the first result (its read-out waits for the next query's suffix pass) and the last (read out at once, with no next query), and records the end-to-end figure beside it.

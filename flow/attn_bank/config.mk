@@ -34,8 +34,8 @@ export ADDER_MAP_FILE          =
 export ASAP7_USE_VT            = LVT RVT SLVT
 
 # FLOORPLAN
-export DIE_AREA        = 0 0 150.012 151.2
-export CORE_AREA       = 1.08 1.08 148.932 150.12
+export DIE_AREA        = 0 0 167.022 166.86
+export CORE_AREA       = 1.08 1.08 165.942 165.78
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_bank/macros.tcl
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16

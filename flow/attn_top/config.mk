@@ -38,8 +38,8 @@ export ADDER_MAP_FILE          =
 export ASAP7_USE_VT            = LVT RVT SLVT
 
 # FLOORPLAN
-export DIE_AREA        = 0 0 310.014 403.92
-export CORE_AREA       = 1.08 1.08 308.934 402.84
+export DIE_AREA        = 0 0 344.034 435.24
+export CORE_AREA       = 1.08 1.08 342.954 434.16
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_top/macros.tcl
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
