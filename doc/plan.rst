@@ -181,15 +181,15 @@ Power and IR drop. The specification's 3% limit applies at 1.25 times the peak w
 
 Bank ports. Every bank port except scan_en and test_mode is registered on both sides of the bank edge, so each net that crosses it runs from one register to the next within a cycle. We split the cycle at the bank pin and give the outside part to the top as the bank's input and output delay (330 ps maximum, 0 minimum, against the mean clock arrival, in every mode):
 
-======================================================================== =====
-Part                                                                     ps
-======================================================================== =====
-top register clock to QN (SDFHx1 at SS, 5% late derate)                  95
-wire from a spine register to the farthest bank pin (about 200 um, M5/M6) 150
-clock derate between the levels                                          25
-margin from placement to routed parasitics                               60
-budget                                                                   330
-======================================================================== =====
+========================================================================== =====
+Part                                                                       ps
+========================================================================== =====
+top register clock to QN (SDFHx1 at SS, 5% late derate)                    95
+wire from a spine register to the farthest bank pin (about 200 um, M5/M6)  150
+clock derate between the levels                                            25
+margin from placement to routed parasitics                                 60
+budget                                                                     330
+========================================================================== =====
 
 The bank keeps 1,000 - 30 - 330 = 640 ps for its own side of each crossing net, which leaves room to place port registers away from the pins.
 
