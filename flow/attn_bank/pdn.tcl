@@ -5,15 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUS BANDS
-# A third of the M6 tracks belongs to the cluster buses that cross the unit. Five bands of 160 tracks, symmetric
-# about the bank's middle so that a mirrored bank (MX) keeps them in place, are blocked for the bank's own M6
-# wires, and the M6 straps stay out of them.
+# A third of the M6 tracks belongs to the cluster buses that cross the unit. Five bands, each a fifteenth of the
+# bank's height rounded up to whole 64 nm tracks and spread evenly, symmetric about the bank's middle so that a
+# mirrored bank (MX) keeps them in place, are blocked for the bank's own M6 wires, and the M6 straps stay out of them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set band_pitch [expr {30 * $dbu}]
-set band_half [expr {80 * 64 * $dbu / 1000}]
+set band_pitch [expr {[$die dy] / 5}]
+set band_tracks [expr {int(ceil([$die dy] / 15.0 / (64 * $dbu / 1000)))}]
+set band_half [expr {$band_tracks * 64 * $dbu / 2000}]
 set m6 [[[ord::get_db] getTech] findLayer M6]
 foreach step {-2 -1 0 1 2} {
   set centre [expr {$middle + $step * $band_pitch}]
