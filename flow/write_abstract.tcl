@@ -16,6 +16,19 @@ estimate_parasitics -placement
 file mkdir $::env(OUT)
 write_timing_model -library_name attn_bank_$corner $::env(OUT)/attn_bank_$corner.lib
 
+# The bank's tree is not built at placement, so the model takes the wire delay of the unbuffered clk net
+# (2.3 to 4.4 ns) as its clock tree path. The top is placed on ideal clocks as well, so the tree path is set to
+# zero until the views are written from the bank after its tree.
+set lib_file $::env(OUT)/attn_bank_$corner.lib
+set file [open $lib_file]
+set text [read $file]
+close $file
+set count [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.]+} $text {\10.0\20.0} text]
+if {$count != 2} { utl::error FLW 951 "Expected two clock tree paths in $lib_file, found $count." }
+set file [open $lib_file w]
+puts -nonewline $file $text
+close $file
+
 if {$corner eq "slow"} {
   # ABSTRACT
   # The bank routes on M1 to M6 everywhere except in the M6 bus bands, which stay open for the top. The
