@@ -101,7 +101,8 @@
       "+test=reset_other +seed=4",
       "+test=ahb",
       "+test=tap_mbist",
-      "+test=batch"
+      "+test=batch",
+      "+test=queue"
     ],
     "timescale": "1ns/1ps"
   },

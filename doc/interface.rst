@@ -182,6 +182,8 @@ BYPASS      1111 and all   1      bypass
             other codes
 =========== ============== ====== ============================================================
 
+A clean run reads 5,126 cycles in MBIST_STAT[15:0]: 20 operations on each of 256 words, three cycles to drain the last compare and three register stages between the top and the banks.
+
 The MBIST request is a four-phase handshake. Update-DR of MBIST_START with 1 sets the request. The request falls by itself once the acknowledge has crossed back into tck, so tck must run until MBIST_STAT shows done. The request is cleared at once by trst_n or rst_n, so a core reset with tck stopped leaves no request behind.
 
 Resets

@@ -17,7 +17,7 @@ Flow control is by ownership and every decision is taken from registers:
 * The prefix store takes a new prefix only when every accepted query has finished its prefix pass. The batch bit in the prefix TDEST and in the query TUSER ties each query to its prefix, and a query of a new batch waits at dispatch until its prefix is loaded.
 * Each bank's K and V suffix stores are owned separately. A fill may write token t once the running pass has read token t for the last time, so the write pointer trails the read pointer. A pass read has priority over a fill write on a macro. A suffix pass starts once its S tokens of K and V are written.
 * Suffix packets follow the order of the whole query stream. With per-bank order alone, a full queue in one bank can hold a fill that another bank needs, and both streams stop.
-* A full query queue holds query TREADY low. A bank with no free slot pair, or a merge held by a stalled result stream, waits before joining the ring.
+* A full query queue holds query TREADY low. A bank with no free slot pair waits before joining the ring. A stalled result stream holds the merge, and a bank whose partials wait unread withdraws its offer and goes on while it has a free slot pair.
 
 Sizing
 ------

@@ -44,6 +44,13 @@ module attn_tb;
   localparam int PREFIX_A = 0;
   localparam int PREFIX_B = 1;
   localparam int PREFIX_N = 2;
+  localparam int PREFIX_T = 3;
+  localparam int PREFIX_COUNT = 4;
+
+  // The five controllers run 20 operations on each of 256 words, the last
+  // compare drains for three cycles, and start and done each pass a register
+  // into and out of the banks, so a clean run has an exact length.
+  localparam int MBIST_CYCLES = 20 * 256 + 3 + 3;
 
   // CLOCKS AND RESETS
 
@@ -268,13 +275,14 @@ module attn_tb;
   localparam int PREFIX_WORDS = 1024;
 
   logic [255:0] case_mem [CASE_SLOTS * CASE_WORDS];
-  logic [255:0] prefix_mem [3 * PREFIX_WORDS];
+  logic [255:0] prefix_mem [PREFIX_COUNT * PREFIX_WORDS];
   string        case_names [$];
 
   task automatic load_prefixes();
     $readmemh("tests/cases/prefix_a.hex", prefix_mem, PREFIX_A * PREFIX_WORDS);
     $readmemh("tests/cases/prefix_b.hex", prefix_mem, PREFIX_B * PREFIX_WORDS);
     $readmemh("tests/cases/prefix_n.hex", prefix_mem, PREFIX_N * PREFIX_WORDS);
+    $readmemh("tests/cases/prefix_t.hex", prefix_mem, PREFIX_T * PREFIX_WORDS);
   endtask
 
   // Word 0 of a case holds S [7:0], the prefix [15:8] and the file length [31:16]
@@ -1696,6 +1704,9 @@ module attn_tb;
     if (!data[17] || data[22:18] !== 5'd0 || data[31:23] !== 9'd0) begin
       fail($sformatf("MBIST_STAT reads %08h after the run", data));
     end
+    if (data[15:0] !== 16'(MBIST_CYCLES)) begin
+      fail($sformatf("MBIST took %0d cycles, expected %0d", data[15:0], MBIST_CYCLES));
+    end
     reg_expect(REG_STATUS, (32'h1 << STATUS_DONE) | (32'h1 << STATUS_PASS), 32'h387, "STATUS after MBIST");
     reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_MBIST_DONE, 32'h1 << IRQ_MBIST_DONE, "IRQ_STATUS.MBIST_DONE");
 
@@ -1789,6 +1800,64 @@ module attn_tb;
     reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_FILL_ORDER, 32'h1 << IRQ_FILL_ORDER, "IRQ_STATUS.FILL_ORDER");
   endtask
 
+  // RUN: QUEUES AND READ-OUT
+
+  task automatic run_queue();
+    int     pass_cycles;
+    longint release_cycle;
+    string  cases [$];
+    int     queries;
+
+    pass_cycles = PREFIX_TOKENS * CHUNKS;
+    query_prefix = PREFIX_T;
+    send_prefix(PREFIX_T, 1'b0);
+    wait_loaded(4000);
+
+    // With the result stream stalled, the merge moves one of the first four
+    // partials into the egress buffer and cannot start the others. Those
+    // banks still have free slot pairs, so each must withdraw its offer and
+    // run its next query. The second passes then end during the stall, and
+    // every result leaves within one pass of the release.
+    result_ready_enable = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      send_query($sformatf("queue%0d", bank), bank, 1'b0);
+    end
+    wait_clk(pass_cycles + 600);
+    for (int bank = 0; bank < 4; bank++) begin
+      send_query($sformatf("queue%0d", 4 + bank), bank, 1'b0);
+    end
+    wait_clk(pass_cycles + 600);
+    result_ready_enable = 1'b1;
+    release_cycle = cycle;
+    wait_done(8000, "results after the stalled result stream");
+    $display("last result %0d cycles after the stall", last_result_cycle - release_cycle);
+    if (last_result_cycle - release_cycle > pass_cycles) begin
+      fail($sformatf("last result %0d cycles after the stall ended: a bank waited for the merge instead of running its next query",
+                     last_result_cycle - release_cycle));
+    end
+
+    // Thirty-three queries per bank fill every queue and use each of its 32
+    // entries, and the extra query to bank 2 waits for a free entry. Cases
+    // rotate so that neighbouring entries always hold different queries.
+    for (int i = 0; i < 16; i++) begin
+      cases.push_back($sformatf("queue%0d", i));
+    end
+    for (int i = 0; i < 8; i++) begin
+      cases.push_back($sformatf("queue_suffix%0d", i));
+    end
+    cases.push_back("queue_exact");
+    cases.push_back("queue_nan");
+    for (int i = 0; i < 33; i++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        send_query(cases[(i + 7 * bank) % cases.size()], bank, 1'b0);
+      end
+    end
+    send_query(cases[(33 + 7 * 2) % cases.size()], 2, 1'b0);
+    queries = 8 + 4 * 33 + 1;
+    wait_done(100000, "full queues");
+    check_counters(queries, queries);
+  endtask
+
   // RUN SELECTION
 
   string test_name;
@@ -1842,6 +1911,10 @@ module attn_tb;
       "batch": begin
         watchdog_cycles = 120000;
         run_batch();
+      end
+      "queue": begin
+        watchdog_cycles = 260000;
+        run_queue();
       end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
