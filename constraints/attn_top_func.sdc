@@ -29,3 +29,9 @@ set_input_delay {*}[at_mean_arrival tck] 0 [get_ports trst_n]
 # directly), so they are bounded like the crossings and have no hold relation.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn trst_n}]
 set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]
+
+# SCAN ENTRY INTO THE BANKS
+# scan_en is held at 0 in this mode and drives every scan enable without a register, so no chain's SI is captured.
+# The bank's timing model keeps its setup check on scan_in without the scan-enable condition, so these paths are
+# cut here and timed in shift mode.
+set_false_path -setup -to [get_pins {u_bank*/scan_in*}]

@@ -80,12 +80,18 @@ proc stitch {block flops start_net label {last_branch ""}} {
   return [list $net $latches $previous]
 }
 
-# lockup latch from the RTL
+# lockup latch from the RTL, looking back through the buffers that synthesis or repair put after it
 proc rtl_lockup {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match DLL* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match DLL* $master]} { return $driver }
+    if {![regexp {^(BUF|HB)} $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
