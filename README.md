@@ -10,32 +10,35 @@ The specification with floorplan and clocking is [doc/plan.rst](doc/plan.rst), t
 Status
 ------
 
-This is the trial netlist: RTL, model, testbench, constraints and both levels placed at 1.0 GHz. Nothing is routed and nothing is signed off. Figures come from commit FIGCOMMIT unless a row says otherwise; the runs are described in [runs/](runs/README.rst).
+This is the trial netlist: RTL, model, testbench, constraints and both levels placed at 1.0 GHz. Nothing is routed and nothing is signed off. Figures come from commit dbe4ec8 unless a row says otherwise; the runs are described in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS with OCV | placed WNS BANKWNS ps (bank), TOPWNS ps (top), ideal clocks | placement.rst |
+| Clock | 1.0 GHz at SS with OCV | placed WNS +2.2 ps (bank), +4.3 ps (top), TNS 0, ideal clocks; an estimate, since the SRAMs have typical views only | placement.rst |
 | Lanes | 4 to 8 | 4 | bench, `FIGURE lanes` |
 | Throughput at S = 128 | within 5% of 64/LANES cycles per pair | 16.125 cycles per pair (1.008 of ideal) | bench `+test=workload` |
 | Mixed suffixes | recorded | 17.611 cycles per pair | bench `+test=mixed` |
 | MBIST | under 20,000 cycles | 5,126 cycles, pass | bench `+test=tap_mbist` |
-| Bank cells | about 26,000 (limit 52,000) | 45,059 synthesized with macros | synthesis.rst |
-| Top cells | about 17,000 (limit 34,000) | TOPCELLS synthesized, banks as black boxes | synthesis.rst |
-| Bank utilization | 53% | BANKUTIL% placed in 167.0 x 166.9 um | placement.rst |
+| Bank cells | about 26,000 (limit 52,000) | 45,059 synthesized, 46,179 placed | synthesis.rst |
+| Top cells | about 17,000 (limit 34,000) | 32,568 synthesized, 34,096 placed (banks as macros) | synthesis.rst |
+| Bank utilization | 53% | 53.1% placed in 167.0 x 166.9 um | placement.rst |
 | Top outline | aspect at most 1.5, channels at most 12 um | 344.0 x 435.2 um (1.27), 7.8 um channels | placement.rst |
-| SLVT share | at most 28% per level | BANKSLVT% bank, TOPSLVT% top | placement.rst |
-| Free M6 in the bank | a third of the tracks | BANDS% of the height in five bands | placement.rst |
-| Scan | 32 chains within 5% of the mean | bank: 8 chains of 854 flops | placement.rst |
-| Mutants | 26 of 30 and 14 of 20 caught | top MUTTOP, bank MUTBANK | mutants.rst |
+| SLVT share | at most 28% per level | 25.4% bank, 17.3% top | placement.rst |
+| Free M6 in the bank | a third of the tracks | 33.4% of the height in five bands | placement.rst |
+| Scan | 32 chains within 5% of the mean | bank 8 chains of 854 flops, top 32 segments of 180 to 181 flops in front of them | placement.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 16 of 20, bank 26 of 30 and 16 of 20 | mutants.rst |
 | IR drop, routing, DRC, LVS, hold after the tree | specification's limits | not run | |
 
-Closed: the RTL of every unit, bit-exact against the model in the nine bench runs at both levels; the throughput and MBIST goals; placement of both levels within 5% of the period at SS.
+Closed: the RTL of every unit, bit-exact against the model in the ten bench runs at both levels; the throughput and MBIST goals; the mutant bars at both levels; placement of both levels within 5% of the period at SS with scan flops and clock gates in; the floorplan and scan check and `signoff run --early` at both levels; `make test` on a clean clone in 28 minutes.
 
-Open, each with its reason in `signoff/pending` or below:
+Open:
 
-* the bank's mutant bar (see runs/mutants.rst);
-* clock trees, routing, GDS, the full sign-off in every mode, IR drop and the scan and four-state simulations of the final netlists;
-* coverage and RTL freeze.
+* clock trees, hold repair, routing, GDS, views, the full sign-off in every mode and corner, IR drop (the early run on the placed top as well), and the scan shift, four-state and MBIST simulations of the final netlists;
+* coverage and RTL freeze;
+* the bank's outline grew from the plan's 150 x 151 um to 167 x 167 um to hold the specification's 53% (runs/placement.rst), and the top from 312 x 404 um to 344 x 435 um;
+* the cell counts are above the plan's estimates (45,000 per bank against 26,000, 32,600 at the top against 17,000), within the locked size bar;
+* the timing models of the bank are written from placement with a zero clock tree path, so the top's placed timing leaves out the bank's insertion delay until views come from the bank after its tree;
+* with an all-ones start the skid buffer's overflow assertion fires before reset has acted (runs/mutants.rst), which the gate simulations will meet.
 
 Running it
 ----------
