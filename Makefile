@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all test model cases bench mutants early clean
+.PHONY: all test model cases bench mutants coverage early clean
 
 all: test
 
@@ -25,6 +25,10 @@ mutants:
 	$(SIGNOFF) run signoff/attn_top.toml --only mutants --out build/signoff/top_mutants
 	$(SIGNOFF) run signoff/attn_bank.toml --only mutants --out build/signoff/bank_mutants
 
+coverage:
+	$(SIGNOFF) run signoff/attn_top.toml --only coverage --out build/signoff/top_coverage
+	$(SIGNOFF) run signoff/attn_bank.toml --only coverage --out build/signoff/bank_coverage
+
 include flow/flow.mk
 
 # EARLY SIGN-OFF
@@ -34,7 +38,7 @@ early: ci-flow flow-bank-abstract flow-top-synth
 	$(SIGNOFF) run signoff/attn_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/top_early
 
 # CONTINUOUS INTEGRATION
-test: model bench mutants ci-flow early
+test: model bench mutants coverage ci-flow early
 
 clean:
 	rm -rf build/*

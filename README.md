@@ -27,6 +27,7 @@ This is the trial netlist: RTL, model, testbench, constraints and both levels pl
 | Free M6 in the bank | a third of the tracks | 33.4% of the height in five bands | placement.rst |
 | Scan | 32 chains within 5% of the mean | bank 8 chains of 854 flops, top 32 segments of 180 to 181 flops in front of them | placement.rst |
 | Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 16 of 20, bank 26 of 30 and 16 of 20 | mutants.rst |
+| Coverage | 90% of lines and branches | top 98.4% and 96.1%, bank 98.4% and 97.8% | `signoff --only coverage` |
 | IR drop, routing, DRC, LVS, hold after the tree | specification's limits | not run | |
 
 Closed: the RTL of every unit, bit-exact against the model in the ten bench runs at both levels; the throughput and MBIST goals; the mutant bars at both levels; placement of both levels within 5% of the period at SS with scan flops and clock gates in; the floorplan and scan check and `signoff run --early` at both levels; `make test` on a clean clone in 28 minutes.
@@ -34,7 +35,7 @@ Closed: the RTL of every unit, bit-exact against the model in the ten bench runs
 Open:
 
 * clock trees, hold repair, routing, GDS, views, the full sign-off in every mode and corner, IR drop (the early run on the placed top as well), and the scan shift, four-state and MBIST simulations of the final netlists;
-* coverage and RTL freeze;
+* RTL freeze (coverage passes at both levels and runs in CI);
 * the bank's outline grew from the plan's 150 x 151 um to 167 x 167 um to hold the specification's 53% (runs/placement.rst), and the top from 312 x 404 um to 344 x 435 um;
 * the cell counts are above the plan's estimates (45,000 per bank against 26,000, 32,600 at the top against 17,000), within the locked size bar;
 * the timing models of the bank are written from placement with a zero clock tree path, so the top's placed timing leaves out the bank's insertion delay until views come from the bank after its tree;
@@ -43,7 +44,7 @@ Open:
 Running it
 ----------
 
-`make test` is what CI runs: the model's self-test, `signoff run --only lock,design,bench` and the mutants at both levels, the bank through global placement with the constraint, macro and supply checks and the floorplan check, and `signoff run --early` on the bank's placed database and the top's synthesized netlist. Other targets: `make cases` regenerates the testbench vectors from the model, `make flow-bank-place`, `make flow-bank-abstract` and `make flow-top-place` run the physical flow, and `make flow-check` holds both placed levels to the floorplan and scan targets.
+`make test` is what CI runs: the model's self-test, `signoff run --only lock,design,bench`, the mutants and the coverage at both levels, the bank through global placement with the constraint, macro and supply checks and the floorplan check, and `signoff run --early` on the bank's placed database and the top's synthesized netlist. Other targets: `make cases` regenerates the testbench vectors from the model, `make flow-bank-place`, `make flow-bank-abstract` and `make flow-top-place` run the physical flow, and `make flow-check` holds both placed levels to the floorplan and scan targets.
 
 Set `build/` as a link to a scratch folder before a long run; every result is rebuilt from the committed files.
 
