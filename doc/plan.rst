@@ -65,7 +65,7 @@ V_LAG is set by the score pipeline. The p and D of a token leave the score unit 
 Read-out
 --------
 
-The accumulator read port is busy in every cycle of a pass at LANES = 8, and in every other cycle at LANES = 4. A read-out operation therefore replaces a chunk in the pipeline: the K side inserts a bubble, and the bubble reaches the PV path CHUNKS * V_LAG cycles later, where the read-out takes the read port. A bubble is inserted only while the bank is off the ring (a suffix pass, a wait for a suffix fill, or idle). The bubble follows every ring chunk already issued through the delay line, so the PV path never sees it in a cycle that carries broadcast V. Broadcast V is never stalled, because the ring never stops.
+The accumulator read port is busy in every cycle of a pass: at LANES = 8 on all four macros, and at LANES = 4 on the pair that holds the pass's slot. A read-out operation therefore replaces a chunk in the pipeline: the K side inserts a bubble, and the bubble reaches the PV path CHUNKS * V_LAG cycles later, where the read-out takes the read port. A bubble is inserted only while the bank is off the ring (a suffix pass, a wait for a suffix fill, or idle). The bubble follows every ring chunk already issued through the delay line, so the PV path never sees it in a cycle that carries broadcast V. Broadcast V is never stalled, because the ring never stops.
 
 The merge sends the CHUNKS requests of a read-out 16 cycles apart without waiting for the words, and each request returns the prefix word and the suffix word of one chunk CHUNKS * V_LAG + 8 cycles later. A query's read-out normally falls in the next query's suffix pass (32 stall cycles at LANES = 4, 0.5% at S = 128). When the bank wants to join the ring while its partials wait unread, it withdraws part_ready and waits 6 cycles for a request already in flight; once a read-out has begun it finishes before the bank joins. A bank with short suffixes waits idle for its read-out, about CHUNKS * V_LAG + 8 + 16 * CHUNKS cycles a query at S = 0 and longer while the merge serves other banks. We record that cost (mixed_cycles_per_pair) and do not budget it.
 
