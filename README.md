@@ -30,7 +30,7 @@ This is the trial netlist: RTL, model, testbench, constraints and both levels pl
 | Coverage | 90% of lines and branches | top 98.4% and 96.1%, bank 98.4% and 97.8% | `signoff --only coverage` |
 | IR drop, routing, DRC, LVS, hold after the tree | specification's limits | not run | |
 
-Closed: the RTL of every unit, bit-exact against the model in the ten bench runs at both levels; the throughput and MBIST goals; the mutant bars at both levels; placement of both levels within 5% of the period at SS with scan flops and clock gates in; the floorplan and scan check and `signoff run --early` at both levels; `make test` on a clean clone in 28 minutes.
+Closed: the RTL of every unit, bit-exact against the model in the ten bench runs at both levels; the throughput and MBIST goals; the mutant bars at both levels; placement of both levels within 5% of the period at SS with scan flops and clock gates in; the floorplan and scan check and `signoff run --early` at both levels; `make test` on a clean clone in about 30 minutes.
 
 Open:
 
