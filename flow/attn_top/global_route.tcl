@@ -29,10 +29,12 @@ foreach obstruction [$bank_master getObstructions] {
   }
 }
 
-# PINS UNDER M7 STRAPS
-# Over the lower banks M7 is the only free vertical layer, so a south pin whose routing cell column touches an M7
-# strap cannot leave that column, and global route overflowed along 194 cells of each such net. Those pins move
-# to the nearest M7 track at least 0.7 um clear of every strap and two tracks from any other pin.
+# SOUTH PINS
+# Over the lower banks M7 is the only free vertical layer, and the banks leave no horizontal layer to jog on
+# outside the M6 bands, so each south net climbs the column of its pin. The pin placer packed the south pins
+# (128 of them within 80 um, two tracks apart), and global route then overflowed along the whole bank height in
+# the columns around them and by the M7 straps. The pins keep their order and are spread over the whole south
+# edge onto slots 1.14 um (two routing cells) apart, each at least 0.7 um clear of every M7 strap.
 set tech [ord::get_db_tech]
 set m7 [$tech findLayer M7]
 set die [[ord::get_db_block] getDieArea]
@@ -47,49 +49,49 @@ foreach net [$top_block getNets] {
     }
   }
 }
+set straps [lsort -integer -index 0 $straps]
 set track_grid [$top_block findTrackGrid $m7]
 set tracks [lsort -integer [$track_grid getGridX]]
-set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 set clearance 700
+set slot_pitch 1140
+set edge_margin 2000
 proc attn_under_strap {x half straps clearance} {
   foreach strap $straps {
     if {$x + $half + $clearance > [lindex $strap 0] && $x - $half - $clearance < [lindex $strap 1]} { return 1 }
   }
   return 0
 }
-set taken {}
-set moves {}
+set south {}
 foreach bterm [$top_block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[$box getTechLayer] ne $m7 || [$box yMin] != [$die yMin]} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set half [expr {[$box getDX] / 2}]
-      if {[attn_under_strap $x $half $straps $clearance]} {
-        lappend moves [list $x [$bterm getName] [$box getDX] [$box getDY]]
-      } else {
-        lappend taken $x
-      }
+      lappend south [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName] [$box getDX] [$box getDY]]
     }
   }
 }
-foreach move [lsort -integer -index 0 $moves] {
-  lassign $move x name width height
-  set start [expr {int(($x - [lindex $tracks 0]) / $track_pitch)}]
-  set found ""
-  for {set step 0} {$step < 400 && $found eq ""} {incr step} {
-    foreach index [list [expr {$start + $step}] [expr {$start - $step}]] {
-      if {$index < 0 || $index >= [llength $tracks]} continue
-      set candidate [lindex $tracks $index]
-      if {[attn_under_strap $candidate [expr {$width / 2}] $straps $clearance]} continue
-      set clear 1
-      foreach other $taken { if {abs($other - $candidate) < 2 * $track_pitch} { set clear 0; break } }
-      if {$clear} { set found $candidate; break }
-    }
-  }
-  if {$found eq ""} { utl::error FLW 953 "No free M7 track near pin $name." }
-  lappend taken $found
+set south [lsort -integer -index 0 $south]
+set half [expr {[lindex $south 0 2] / 2}]
+set slots {}
+set last -1000000
+foreach track $tracks {
+  if {$track < [$die xMin] + $edge_margin || $track > [$die xMax] - $edge_margin} continue
+  if {$track - $last < $slot_pitch || [attn_under_strap $track $half $straps $clearance]} continue
+  lappend slots $track
+  set last $track
+}
+set count [llength $south]
+if {[llength $slots] < $count} {
+  utl::error FLW 953 "[llength $slots] free M7 slots on the south edge for $count pins."
+}
+set index 0
+foreach pin $south {
+  lassign $pin x name width height
+  set slot [expr {$count > 1 ? int(round($index * ([llength $slots] - 1) / double($count - 1))) : 0}]
+  set found [lindex $slots $slot]
   place_pin -pin_name $name -layer M7 -location [list [expr {$found / 1000.0}] [expr {([$die yMin] + $height / 2.0) / 1000.0}]] \
     -pin_size [list [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
+  incr index
 }
-utl::info FLW 954 "[llength $moves] south pins moved off the M7 straps."
+utl::info FLW 954 "$count south pins spread over [llength $slots] M7 slots from\
+  [expr {[lindex $slots 0] / 1000.0}] to [expr {[lindex $slots end] / 1000.0}] um."
