@@ -70,9 +70,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M4
-# Sign-off read the routed bank's port hold 17 ps worse than the flow's placed estimate, and flat timing reads
-# hold inside a block a few ps worse again, so the bank keeps 20 ps.
-export HOLD_SLACK_MARGIN = 20
+# Hold inside a block reads a few ps worse in flat timing than alone, so the block keeps 8 ps. The input ports
+# take 20 ps from the flow SDC (attn_bank_flow.sdc, PORT HOLD MARGIN).
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 
 # ROUTING AND REPORTS
