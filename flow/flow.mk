@@ -119,7 +119,7 @@ flow-check:
 # The top's sign-off configuration holds a copy of the bump feed points that bumps.tcl writes.
 power-sources-check:
 	mkdir -p $(FLOW_BUILD)
-	sed -n '/^\[power\]/,$$p' signoff/attn_top.toml | tail -n +2 > $(FLOW_BUILD)/power_sources_committed.txt
+	sed -n '/^sources\.VDD/,$$p' signoff/attn_top.toml > $(FLOW_BUILD)/power_sources_committed.txt
 	tail -n +2 $(TOP_RESULTS)/power_sources.toml | diff -q - $(FLOW_BUILD)/power_sources_committed.txt
 
 # Clock-pin slew is held to 60 ps at the typical corner; skew and insertion delay are reported at every corner,

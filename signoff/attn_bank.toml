@@ -54,3 +54,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into chains in the layout"
+
+# POWER
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

@@ -134,6 +134,8 @@ reason = "held stable once done is set; tck takes it after u_tap.u_done_sync has
 # The bump feed points below are written by flow/attn_top/bumps.tcl into the top's power_sources.toml and
 # copied here: each bump pad meets the M9 strap of its net at its two edges and its centre.
 [power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 sources.VDD = [
   ["M9", 53.767, 33.620],
   ["M9", 53.767, 42.620],

@@ -480,6 +480,7 @@ module attn_tb;
   logic [15:0] result_tuser;
   longint      last_result_cycle = 0;
   longint      bank_result_cycles [4][$];
+  realtime     bank_result_ns [4][$];
   int          result_stall_percent = 0;
   int          result_stall_left = 0;
   bit          result_ready_enable = 1'b0;
@@ -572,6 +573,7 @@ module attn_tb;
       last_result_cycle = cycle;
       if (result_known) begin
         bank_result_cycles[result_query.bank].push_back(cycle);
+        bank_result_ns[result_query.bank].push_back($realtime);
       end
     end
   endtask
@@ -1036,6 +1038,26 @@ module attn_tb;
     wait_status_bit(STATUS_LOADED, 1'b1, limit, "prefix load");
   endtask
 
+  // PEAK WINDOW EVENTS
+  // A prefix pass start is not visible at the ports. An idle bank joins the ring at the next token
+  // boundary after its query is loaded, so the acceptance of a bank's first query stands for the
+  // start of its first prefix pass.
+  realtime first_query_ns [4] = '{-1.0, -1.0, -1.0, -1.0};
+  realtime first_suffix_beat_ns = -1.0;
+  realtime last_suffix_beat_ns = -1.0;
+
+  always @(posedge clk) begin
+    if (rst_n && query_tvalid && query_tready && query_tlast && first_query_ns[query_tdest] < 0.0) begin
+      first_query_ns[query_tdest] = $realtime;
+    end
+    if (rst_n && fill_tvalid && fill_tready && !fill_tdest[4]) begin
+      if (first_suffix_beat_ns < 0.0) begin
+        first_suffix_beat_ns = $realtime;
+      end
+      last_suffix_beat_ns = $realtime;
+    end
+  end
+
   // RUN: WORKLOAD
 
   task automatic run_workload();
@@ -1043,6 +1065,8 @@ module attn_tb;
     real         cycles_per_pair;
     longint      window_cycles;
     longint      window_pairs;
+    realtime     peak_from_ns;
+    realtime     peak_to_ns;
 
     reg_read(REG_ID, id);
     $display("FIGURE lanes %0d", id[7:0]);
@@ -1059,20 +1083,37 @@ module attn_tb;
     // Sustained rate: each bank's cycles from its first result to its last but one, over the pairs
     // of the queries in between. A partial is read out during the next query's suffix pass, so the
     // first result comes one query late and the last one early, and neither interval counts.
+    // The peak window for power opens once every bank has begun its first prefix pass and the suffix
+    // fill runs. It closes at the last suffix beat, or earlier when a bank runs out of work, which is
+    // when its last query but one leaves.
     window_cycles = 0;
     window_pairs = 0;
+    peak_from_ns = first_suffix_beat_ns;
+    peak_to_ns = last_suffix_beat_ns;
     for (int bank = 0; bank < 4; bank++) begin
       int count;
 
       count = bank_result_cycles[bank].size();
       if (count < 3) begin
         fail($sformatf("workload: bank %0d finished only %0d queries", bank, count));
+        finish_run();
       end
       window_cycles += bank_result_cycles[bank][count - 2] - bank_result_cycles[bank][0];
       window_pairs += longint'(count - 2) * (256 + 128);
+      if (first_query_ns[bank] > peak_from_ns) begin
+        peak_from_ns = first_query_ns[bank];
+      end
+      if (bank_result_ns[bank][count - 2] < peak_to_ns) begin
+        peak_to_ns = bank_result_ns[bank][count - 2];
+      end
     end
     cycles_per_pair = real'(window_cycles) / real'(window_pairs);
     $display("FIGURE cycles_per_pair %0.4f", cycles_per_pair);
+    if (first_suffix_beat_ns < 0.0 || peak_to_ns <= peak_from_ns) begin
+      fail($sformatf("workload: no peak window (from %0.3f ns to %0.3f ns)", peak_from_ns, peak_to_ns));
+    end
+    $display("FIGURE peak_from_ns %0.3f", peak_from_ns);
+    $display("FIGURE peak_to_ns %0.3f", peak_to_ns);
     $display("FIGURE latency_cycles_per_pair %0.4f", real'(last_result_cycle - first_query_cycle) * 4.0 / real'(32 * (256 + 128)));
     check_counters(32, 32);
   endtask
