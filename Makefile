@@ -54,7 +54,7 @@ signoff: flow-top-final
 # OWN CHECKS
 # What signoff does not judge: the scan and reset simulations, flat timing, the clock tree, and the floorplan and
 # layout targets on the final databases.
-own-checks: reset-sim scan-sim-bank scan-sim-top flat-timing clock-check flow-check check-layout power-sources-check
+own-checks: reset-sim scan-sim-bank scan-sim-top scan-capture-top flat-timing clock-check flow-check check-layout power-sources-check
 
 # HAND-OFF VIEWS
 views: flow-top-final

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the specification before design work started. Each row below is a fault shown by a concrete case, with the fix now in the plan and the test or run that covers it. Rows 13 to 15 come from a second review of the revised plan. Every finding was accepted.
+The plan was reviewed against the specification before design work started. Each row below is a fault shown by a concrete case, with the fix now in the plan and the test or run that covers it. Rows 13 to 16 come from a second review of the revised plan. Every finding was accepted.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,8 @@ The plan was reviewed against the specification before design work started. Each
      - high
      - The tck-side request flop is cleared asynchronously by rst_n as well as by trst_n.
      - +test=batch (core reset with TCK stopped and the request high, then a prefix load that survives), MBIST handshake unit test
+   * - 16
+     - A capture cycle with one tester clock on clk and hclk launches and captures every path between the two domains on the same edge. Func and mbist treat the clocks as asynchronous and shift holds scan_en at 1, so no mode checks hold on these paths.
+     - medium
+     - Capture pulses one domain at a time. Each capture cycle pulses exactly one of clk and hclk while the other stays low, so a path between the domains is launched by the last shift edge and captured a shift period later. The shift mode's constraints cover shift only.
+     - Scan capture simulation of the top (clk alone, then hclk alone, every flop of the other domain holds), make scan-capture-top

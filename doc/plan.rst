@@ -167,6 +167,8 @@ In func and mbist the constraints cut setup to the banks' scan_in pins. The cut 
 
 The chain links inside the top are not cut. The Liberty setup check at SI does not depend on SE, so they are timed at 1 ns in func, and the flow repairs their hold for shift against that setup. A link between clk and hclk falls under the one-period bound of the crossing. A lockup latch clocked by hclk would launch at hclk's falling edge, 1 ns after the rising edge, and miss that bound by design, so each segment puts its hclk flops last and enters them from clk through a latch that launches at clk's falling edge.
 
+Capture pulses one clock domain at a time. clk and hclk have separate pins, so each capture cycle pulses exactly one of them while the other stays low. A path between the domains is then launched by the last shift edge and captured by the single pulse of the other domain a full shift period later, so it needs no hold check between the clocks. With one tester clock on both pins such a path would launch and capture on the same edge, and no sign-off mode would check its hold. Func and mbist treat clk and hclk as asynchronous, and the shift constraints hold scan_en at 1, so they cover the shift paths only. The scan simulation loads every chain, pulses clk alone and then hclk alone, and checks after each unload that every flop of the other domain kept its bit.
+
 Five March C- controllers (four banks and the top) run {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)} with a solid and then a checkerboard background, on all 40 macros in parallel. A 256-word macro takes 20 x 256 = 5,120 operations, about 5,200 cycles with the compare pipeline, against the limit of 20,000. Each SRAM wrapper holds its MBIST mux and its own compare, so no read data crosses to a controller.
 
 Floorplan

@@ -9,7 +9,7 @@ STDCELL_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 STDCELL_MODELS  = $(wildcard $(STDCELL_VERILOG)/asap7sc7p5t_*.v) $(STDCELL_VERILOG)/empty.v
 SRAM_MODELS     = $(wildcard $(ATTN_ROOT)/rtl/models/*.sv)
 
-.PHONY: reset-sim scan-sim-bank scan-sim-top scan-map
+.PHONY: reset-sim scan-sim-bank scan-sim-top scan-capture-top scan-map
 
 # FOUR-STATE RESET
 # Icarus leaves out the concurrent assertions that it cannot parse (-gsupported-assertions). The bench runs them.
@@ -54,6 +54,16 @@ scan-sim-bank: $(GATE_OUT)/cell_models.v
 
 scan-sim-top: $(GATE_OUT)/cell_models.v
 	$(call scan_sim,top,32,$(TOP_NETLIST) $(BANK_NETLIST),)
+
+# SCAN CAPTURE
+# The top run again, with one capture pulse on clk alone and then one on hclk alone after the shift test. The
+# domain of each flop is the clock port at the root of its branch in the scan map. The bank has only clk.
+scan-capture-top: override SCAN_SIM_ARGS += +capture +domains=$(GATE_OUT)/scan_top_capture_domains.txt
+scan-capture-top: $(GATE_OUT)/cell_models.v
+	awk -F, '$$4 ~ /^SDF/ {split($$5, branch, " "); print $$1, $$2, branch[1]}' $(SCAN_ORDER) \
+	  > $(GATE_OUT)/scan_top_capture_domains.txt
+	$(call scan_sim,top_capture,32,$(TOP_NETLIST) $(BANK_NETLIST),)
+	grep -q "^SCAN CAPTURE PASS" $(GATE_OUT)/scan_top_capture.log
 
 # TEST PIN MAP
 scan-map:

@@ -60,8 +60,14 @@ module attn_scan_tb;
 
   // CLOCKS
   // In shift, clk and hclk come from one tester clock. tck keeps its own period and the TAP stays in reset.
+  // A capture holds one of clk and hclk low, and the enables change only while the tester clock is low.
   logic tester_clk = 1'b0;
   logic tck = 1'b0;
+  logic clk_enable = 1'b1;
+  logic hclk_enable = 1'b1;
+  logic scan_enable = 1'b1;
+  wire  clk_pin = tester_clk & clk_enable;
+  wire  hclk_pin = tester_clk & hclk_enable;
 
   always #(PERIOD / 2.0) tester_clk = ~tester_clk;
   always #10.0 tck = ~tck;
@@ -73,7 +79,7 @@ module attn_scan_tb;
   // Every functional input is tied to its idle value and every reset is held inactive, as on a tester.
   if (CHAINS == 8) begin : g_bank
     attn_bank dut (
-      .clk             (tester_clk),
+      .clk             (clk_pin),
       .ctl_rst_n       (1'b1),
       .bc_valid        (1'b0),
       .bc_token        (8'd0),
@@ -111,14 +117,14 @@ module attn_scan_tb;
       .mbist_start     (1'b0),
       .mbist_done      (),
       .mbist_fail      (),
-      .scan_en         (1'b1),
+      .scan_en         (scan_enable),
       .test_mode       (1'b1),
       .scan_in         (scan_in),
       .scan_out        (scan_out)
     );
   end else begin : g_top
     attn_top dut (
-      .clk          (tester_clk),
+      .clk          (clk_pin),
       .rst_n        (1'b1),
       .fill_tvalid  (1'b0),
       .fill_tready  (),
@@ -138,7 +144,7 @@ module attn_scan_tb;
       .res_tlast    (),
       .res_tid      (),
       .res_tuser    (),
-      .hclk         (tester_clk),
+      .hclk         (hclk_pin),
       .hresetn      (1'b1),
       .hsel         (1'b0),
       .haddr        (12'd0),
@@ -156,11 +162,52 @@ module attn_scan_tb;
       .tdi          (1'b0),
       .tdo          (),
       .trst_n       (1'b0),
-      .scan_en      (1'b1),
+      .scan_en      (scan_enable),
       .test_mode    (1'b1),
       .scan_in      (scan_in),
       .scan_out     (scan_out)
     );
+  end
+
+  // CAPTURE OPTIONS
+  // +capture runs the capture test after a passing shift test. +domains names a file of "chain position root"
+  // lines, one for each flop, where root is the clock port at the root of the flop's clock branch.
+  // +capture_both also pulses hclk in the clk capture, which must make the test fail.
+  localparam int MAX_FLOPS = 2048;
+  localparam int CLK_DOMAIN = 0;
+  localparam int HCLK_DOMAIN = 1;
+  localparam int OTHER_DOMAIN = 2;
+
+  logic capture;
+  logic capture_both;
+  logic inversion [CHAINS];
+  int   domain [CHAINS][MAX_FLOPS];                // by position, 1 at scan_in
+
+  initial begin
+    string path;
+    int    file;
+    int    chain;
+    int    position;
+    string root;
+    capture = $test$plusargs("capture");
+    capture_both = $test$plusargs("capture_both");
+    for (int i = 0; i < CHAINS; i++) begin
+      for (int j = 0; j < MAX_FLOPS; j++) begin
+        domain[i][j] = -1;
+      end
+    end
+    if ($value$plusargs("domains=%s", path)) begin
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        $fatal(1, "cannot read %s", path);
+      end
+      while ($fscanf(file, "%d %d %s", chain, position, root) == 3) begin
+        if (chain >= 0 && chain < CHAINS && position > 0 && position < MAX_FLOPS) begin
+          domain[chain][position] = root == "clk" ? CLK_DOMAIN : root == "hclk" ? HCLK_DOMAIN : OTHER_DOMAIN;
+        end
+      end
+      $fclose(file);
+    end
   end
 
   // SHIFT
@@ -196,6 +243,9 @@ module attn_scan_tb;
       end
     end
     report();
+    if (capture) begin
+      capture_test();
+    end
   end
 
   // CHAIN CHECK
@@ -211,6 +261,7 @@ module attn_scan_tb;
       int   mismatches;
       string note;
       polarity = seen[chain][pulse_cycle - 1];
+      inversion[chain] = polarity;
       length = -1;
       mismatches = 0;
       note = "";
@@ -250,9 +301,149 @@ module attn_scan_tb;
     end
     if (failures == 0) begin
       $display("SCAN SIM PASS");
-      $finish;
+      if (!capture) begin
+        $finish;
+      end
     end else begin
       $display("SCAN SIM FAIL: %0d of %0d chains", failures, CHAINS);
+      $fatal(1);
+    end
+  endtask
+
+  // CAPTURE
+  // Every chain is loaded with runs of random length and value, a single pulse on clk alone or hclk alone
+  // captures with scan_en low and test_mode high, and the unload shifts the next load in. Flop p of a chain of
+  // length L leaves in unload sample L - p. It has held its bit when that sample equals the one a plain shift
+  // would give. Runs keep the shift activity low, because the run time grows with the flops that toggle.
+  logic [MAX_FLOPS-1:0] load [CHAINS];
+  logic [MAX_FLOPS-1:0] unload [CHAINS];
+  int load_cycles;
+
+  task automatic shift_pass();
+    for (int cycle = 0; cycle < load_cycles; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        unload[chain][cycle] = scan_out[chain];
+        scan_in[chain] = load[chain][cycle];
+      end
+      @(negedge tester_clk);
+    end
+  endtask
+
+  // Called at a falling edge, so the enables change while both clocks are low.
+  task automatic capture_pulse(input logic on_clk, input logic on_hclk);
+    scan_enable = 1'b0;
+    clk_enable = on_clk;
+    hclk_enable = on_hclk;
+    @(negedge tester_clk);
+    scan_enable = 1'b1;
+    clk_enable = 1'b1;
+    hclk_enable = 1'b1;
+  endtask
+
+  // Flops of the pulsed domain may change. Every other flop must still hold its loaded bit.
+  function automatic int check_capture(input int pulsed, input string name);
+    int    flops [3];
+    int    changed [3];
+    int    unknown [3];
+    int    failures;
+    string names [3];
+    names = '{"clk", "hclk", "other"};
+    failures = 0;
+    for (int i = 0; i < 3; i++) begin
+      flops[i] = 0;
+      changed[i] = 0;
+      unknown[i] = 0;
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int sample = 0; sample < expected[chain]; sample++) begin
+        int   position;
+        int   group;
+        logic bit_held;
+        logic bit_seen;
+        position = expected[chain] - sample;
+        group = domain[chain][position];
+        bit_held = load[chain][load_cycles - expected[chain] + sample] ^ inversion[chain];
+        bit_seen = unload[chain][sample];
+        if (group < 0) begin
+          $display("  chain %0d position %0d has no clock domain in the map", chain, position);
+          failures++;
+          continue;
+        end
+        flops[group]++;
+        if ($isunknown(bit_seen)) begin
+          unknown[group]++;
+        end else if (bit_seen !== bit_held) begin
+          changed[group]++;
+        end
+        if (group != pulsed && bit_seen !== bit_held) begin
+          if (failures < 10) begin
+            $display("  chain %0d position %0d (%s) changed on the %s pulse", chain, position, names[group], name);
+          end
+          failures++;
+        end
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (flops[i] > 0) begin
+        $display("%-4s capture  %-5s flops %6d  changed %6d  unknown %6d", name, names[i], flops[i], changed[i],
+                 unknown[i]);
+      end
+    end
+    if (changed[pulsed] == 0) begin
+      $display("  no %s flop changed on the %s pulse", names[pulsed], name);
+      failures++;
+    end
+    return failures;
+  endfunction
+
+  task automatic capture_test();
+    logic [31:0] state;
+    logic        value;
+    int          failures;
+    if (CHAINS != 32) begin
+      $display("SCAN CAPTURE FAIL: the capture test runs on attn_top only");
+      $fatal(1);
+    end
+
+    load_cycles = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      load_cycles = expected[chain] > load_cycles ? expected[chain] : load_cycles;
+      state = 32'h2545f491 ^ (32'(chain) * 32'h9e3779b9);
+      value = 1'b0;
+      for (int cycle = 0; cycle < MAX_FLOPS; cycle++) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        if (state[4:0] == 5'd0) begin
+          value = ~value;
+        end
+        load[chain][cycle] = value;
+      end
+    end
+    if (load_cycles >= MAX_FLOPS) begin
+      $fatal(1, "a chain of %0d flops is longer than %0d", load_cycles, MAX_FLOPS - 1);
+    end
+    if (capture_both) begin
+      $display("capture test: %0d load cycles, clk with hclk, then hclk", load_cycles);
+    end else begin
+      $display("capture test: %0d load cycles, clk then hclk", load_cycles);
+    end
+
+    @(negedge tester_clk);
+    shift_pass();
+    capture_pulse(1'b1, capture_both);
+    shift_pass();
+    failures = check_capture(CLK_DOMAIN, "clk");
+
+    capture_pulse(1'b0, 1'b1);
+    shift_pass();
+    failures += check_capture(HCLK_DOMAIN, "hclk");
+
+    if (failures == 0) begin
+      $display("SCAN CAPTURE PASS");
+      $finish;
+    end else begin
+      $display("SCAN CAPTURE FAIL: %0d errors", failures);
       $fatal(1);
     end
   endtask
