@@ -106,6 +106,33 @@ proc attn_view_insertion {master} {
   utl::error FLW 966 "No slow view of $master among SLOW_LIB_FILES."
 }
 
+proc attn_relay_chain {block master index source count sx sy bx by core} {
+  set upstream $source
+  for {set step 0} {$step < $count} {incr step} {
+    set relay [odb::dbInst_create $block $master clkbuf_block_${index}_relay$step]
+    set relay_net [odb::dbNet_create $block clknet_block_${index}_relay$step]
+    $relay_net setSigType CLOCK
+    [$relay findITerm A] connect $upstream
+    [$relay findITerm Y] connect $relay_net
+    set fraction [expr {$step / double($count)}]
+    set rx [expr {min(max(int($sx + ($bx - $sx) * $fraction), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set ry [expr {min(max(int($sy + ($by - $sy) * $fraction), [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $relay setLocation $rx $ry
+    $relay setPlacementStatus PLACED
+    set upstream $relay_net
+  }
+  return $upstream
+}
+
+proc attn_remove_chain {block index} {
+  for {set step 0} {[set relay [$block findInst clkbuf_block_${index}_relay$step]] ne "NULL"} {incr step} {
+    [$relay findITerm A] disconnect
+    [$relay findITerm Y] disconnect
+    odb::dbInst_destroy $relay
+    odb::dbNet_destroy [$block findNet clknet_block_${index}_relay$step]
+  }
+}
+
 proc attn_arrival_ps {pin_name} {
   sta::worst_slack_cmd max
   set pin [sta::find_pin $pin_name]
@@ -125,14 +152,15 @@ if {[llength $::attn_block_clock_pins]} {
   set register_mean [expr {[dict get [lindex [::clock_arrival::measure clk] 2] slow] * 1e12}]
 
   # REGISTER TREE DELAY
-  # A block pin far from the root cannot be clocked much before 200 ps, so the registers' mean must reach the
-  # view's insertion plus that. Where the builder's tree is shorter, buffers go in series right after the clock
-  # port, ahead of every branch, until the mean does. The blocks are hung afterwards and may take the port's net.
+  # Bank 3's clock pin, about 280 um from the clock port, could not be clocked before 243 ps even through five
+  # relays, so the registers' mean must reach the view's insertion plus 250 ps. Where the builder's tree is
+  # shorter, buffers go in series right after the clock port, ahead of every branch, until the mean does. The
+  # blocks are hung afterwards and may take the port's net.
   set view_insertion 0
   foreach entry $::attn_block_clock_pins {
     set view_insertion [expr {max($view_insertion, [attn_view_insertion [[[$block findInst [lindex $entry 0]] getMaster] getName]])}]
   }
-  set wanted_mean [expr {$view_insertion + 200.0}]
+  set wanted_mean [expr {$view_insertion + 250.0}]
   set port_net [[$block findBTerm clk] getNet]
   set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
   set step 0
@@ -168,8 +196,8 @@ if {[llength $::attn_block_clock_pins]} {
     set target [expr {$register_mean - [attn_view_insertion [[$inst getMaster] getName]]}]
     lassign [$iterm getAvgXY] ok px py
     # Candidates: the port's net and every trunk net of the same clock that arrives up to 250 ps ahead of the
-    # target, nearest the pin first; the buffer and the wire to it take the rest. An earlier block's delay
-    # buffers count as trunk too.
+    # target, nearest the pin first; the relays, the buffer and the wire take the rest. Another block's chain is
+    # not a candidate, since a second load would move that block.
     set candidates {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK" || [$net getName] in $leaf_names_all} continue
@@ -179,13 +207,14 @@ if {[llength $::attn_block_clock_pins]} {
         continue
       }
       if {![string match clkbuf_* [[$driver getInst] getName]] || [attn_clock_root $net] ne $port} continue
+      if {[string match clkbuf_block_* [[$driver getInst] getName]]} continue
       set arrival [attn_arrival_ps "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
       if {$arrival > $target || $arrival < $target - 250} continue
       lassign [[$driver getInst] getLocation] dx dy
       lappend candidates [list $net [expr {abs($dx - $px) + abs($dy - $py)}]]
     }
     set port_net [lsearch -inline -index 1 -real $candidates 1e9]
-    set candidates [lrange [lsort -real -index 1 [lsearch -all -inline -not -index 1 -real $candidates 1e9]] 0 9]
+    set candidates [lrange [lsort -real -index 1 [lsearch -all -inline -not -index 1 -real $candidates 1e9]] 0 2]
     if {$port_net ne ""} { lappend candidates $port_net }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_block_$index]
     set tap [odb::dbNet_create $block clknet_block_$index]
@@ -197,58 +226,51 @@ if {[llength $::attn_block_clock_pins]} {
     set y [expr {$py < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 2 * [$buffer_master getHeight] : [$box yMax] + [$buffer_master getHeight]}]
     $buffer setLocation $x [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
     $buffer setPlacementStatus PLACED
+    # RELAYS
+    # The wire to a block is long, and hung straight on a trunk net it slowed every register behind that net
+    # (the registers' mean moved 55 ps after the blocks were hung). The block's buffer is therefore fed by a
+    # chain of relays whose first stands at the trunk net's driver, so that the trunk sees one input. Each
+    # candidate is tried with one to five relays spread evenly towards the block. Delay buffers can still pad an
+    # early arrival, so lateness weighs four times as much as earliness in the choice.
     set best ""
-    set best_error 0
+    set best_error 1e9
     foreach candidate $candidates {
       set net [lindex $candidate 0]
-      [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      set arrival [attn_arrival_ps "$inst_name/$pin_name"]
-      set error [expr {abs($arrival - $target)}]
-      if {$best eq "" || $error < $best_error} { set best $net; set best_error $error; set best_arrival $arrival }
-      [$buffer findITerm A] disconnect
-    }
-    [$buffer findITerm A] connect $best
-    # A block that arrives late, on a long wire from an early net, gets a relay half-way along that wire.
-    set source_driver [$best getFirstOutput]
-    if {$best_arrival - $target > 20} {
+      set source_driver [$net getFirstOutput]
       if {$source_driver eq "NULL"} {
-        set source_box [lindex [[lindex [[lindex [$best getBTerms] 0] getBPins] 0] getBoxes] 0]
+        set source_box [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
         set sx [expr {([$source_box xMin] + [$source_box xMax]) / 2}]
         set sy [expr {([$source_box yMin] + [$source_box yMax]) / 2}]
       } else {
         lassign [[$source_driver getInst] getLocation] sx sy
       }
       lassign [$buffer getLocation] bx by
-      set relay [odb::dbInst_create $block $buffer_master clkbuf_block_${index}_relay]
-      set relay_net [odb::dbNet_create $block clknet_block_${index}_relay]
-      $relay_net setSigType CLOCK
-      [$buffer findITerm A] disconnect
-      [$relay findITerm A] connect $best
-      [$relay findITerm Y] connect $relay_net
-      [$buffer findITerm A] connect $relay_net
-      set rx [expr {min(max(($sx + $bx) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-      set ry [expr {min(max(($sy + $by) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-      $relay setLocation $rx $ry
-      $relay setPlacementStatus PLACED
-      estimate_parasitics -placement
-      set arrival [attn_arrival_ps "$inst_name/$pin_name"]
-      if {abs($arrival - $target) < $best_error} {
-        set best $relay_net
-        set best_arrival $arrival
-        set best_error [expr {abs($arrival - $target)}]
-      } else {
+      for {set count 1} {$count <= 5} {incr count} {
+        set chain_end [attn_relay_chain $block $buffer_master $index $net $count $sx $sy $bx $by $core]
+        [$buffer findITerm A] connect $chain_end
+        estimate_parasitics -placement
+        set arrival [attn_arrival_ps "$inst_name/$pin_name"]
         [$buffer findITerm A] disconnect
-        [$relay findITerm A] disconnect
-        [$relay findITerm Y] disconnect
-        odb::dbInst_destroy $relay
-        odb::dbNet_destroy $relay_net
-        [$buffer findITerm A] connect $best
+        attn_remove_chain $block $index
+        set score [expr {$arrival > $target ? $arrival - $target : 0.25 * ($target - $arrival)}]
+        if {$score < $best_error} {
+          set best $net
+          set best_count $count
+          set best_source [list $sx $sy]
+          set best_error $score
+        }
       }
     }
+    lassign $best_source sx sy
+    lassign [$buffer getLocation] bx by
+    set best [attn_relay_chain $block $buffer_master $index $best $best_count $sx $sy $bx $by $core]
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    set best_arrival [attn_arrival_ps "$inst_name/$pin_name"]
+    set best_error [expr {abs($best_arrival - $target)}]
     # A block that still arrives early is delayed by more buffers in series, each kept only if it helps.
     set step 0
-    while {$target - $best_arrival > 10 && $step < 4} {
+    while {$target - $best_arrival > 10 && $step < 8} {
       set delay [odb::dbInst_create $block $buffer_master clkbuf_block_${index}_delay$step]
       set link [odb::dbNet_create $block clknet_block_${index}_delay$step]
       $link setSigType CLOCK
@@ -280,6 +302,10 @@ if {[llength $::attn_block_clock_pins]} {
     incr index
   }
   detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  utl::info FLW 969 [format "Registers' mean after the blocks were hung: %.1f ps." \
+    [expr {[dict get [lindex [::clock_arrival::measure clk] 2] slow] * 1e12}]]
 }
 
 # TRUNK RULE
