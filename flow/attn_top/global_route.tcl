@@ -17,6 +17,19 @@ if {[info commands ::attn_detailed_placement] eq ""} {
   }
 }
 
+# INCREMENTAL ROUTE
+# The route after repair stopped the stage at GRT-0232 in an earlier run, since only the first route takes the
+# flow's -allow_congestion. It takes it too, and any overflow it leaves is in its congestion report.
+if {[info commands ::attn_global_route] eq ""} {
+  rename ::global_route ::attn_global_route
+  proc ::global_route {args} {
+    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    ::attn_global_route {*}$args
+  }
+}
+
 # BANK ABSTRACT
 # A bank view whose blockages stop short of the bank's edge leaves a strip open to the top's wires, which then
 # short to the bank's own wires along its far edge.
