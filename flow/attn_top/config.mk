@@ -48,6 +48,7 @@ export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
 export PDN_TCL         = $(FLOW_DIR)/attn_top/pdn.tcl
 export POST_PDN_TCL    = $(FLOW_DIR)/attn_top/bumps.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/attn_top/channel_rows.tcl
 export BUMP_PITCH      = 50
 export BUMP_PAD        = 20
 export IO_CONSTRAINTS  = $(FLOW_DIR)/attn_top/pins.tcl
@@ -60,6 +61,7 @@ export IO_PLACER_V     = M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # Repair puts repeaters on the long nets over the banks, up to 170 um from the nearest row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {3200 640}
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_top/south_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
