@@ -176,7 +176,7 @@ Floorplan
 
 Bank. The bank's macros take 8,110 um2 (four 256x128 at 1,404 um2, one 64x256 at 1,556 um2 and four 64x64 register files at 234 um2). The plan expected about 3,900 um2 of cells after scan and repair, which gave a 150 x 151 um outline at 53%. The placed bank at LANES = 4 has 6,290 um2 of cells (6,832 scan flops, each with an inverter on QN, make up most of the difference), so at the specification's 53% the core needs (8,110 + 6,290) / 0.53 = 27,170 um2. The bank is 167.0 x 166.9 um with a core of 164.9 x 164.7 um. Every pin lies on one edge (south in R0). The macros lie along the far edge and the sides with their pin edges toward the logic and about 12 um of access channel in front: the K stores and the query store beside the dot-product lanes, the V stores and the accumulators beside the PV lanes. The logic band runs along the pin edge. Signals and supply stay on M1 to M6, and a third of the M6 tracks stays free as routing-blockage bands for the cluster buses.
 
-Top. Two rows of two banks with a spine of about 100 um between them give 2 x 167.0 + 7.8 + 2.2 = 344.0 um by 2 x 166.9 + 99.4 + 2.2 = 435.2 um (aspect 1.27). The banks are mirrored (R0 and MY above, MX and R180 below) so that every bank pin edge faces the spine, and the channel between the two banks of a row is 7.8 um, within the 12 um allowed. The four prefix macros (84 um tall) sit in the middle of the spine in facing pairs, with R1 in their shared pin channels and R2 near the centre. Ingress, dispatch, control, TAP and MBIST sit west of them, merge and egress east. Fill and query pins sit on the west edge and result pins on the east edge beside the spine, while the AHB-Lite, TAP, scan and test pins sit on the south edge on M7 and run north over the lower banks. Top signals use up to M7, and M8 and M9 carry supply only.
+Top. Two rows of two banks with a spine of about 100 um between them give 2 x 167.0 + 7.8 + 2.2 = 344.0 um by 2 x 166.9 + 99.4 + 2.2 = 435.2 um (aspect 1.27). The banks are mirrored (R0 and MY above, MX and R180 below) so that every bank pin edge faces the spine, and the channel between the two banks of a row is 7.8 um, within the 12 um allowed. The four prefix macros (84 um tall) sit in the middle of the spine in facing pairs, with R1 in their shared pin channels and R2 near the centre. Ingress, dispatch, control, TAP and MBIST sit west of them, merge and egress east. Fill and query pins sit on the west edge and result pins on the east edge beside the spine, while the AHB-Lite, TAP, scan and test pins sit on the south edge on M7 and run north over the lower banks. Over a bank M7 is the only free vertical layer and only the M6 bands run across, so each south net climbs the column of its pin. The south pins are therefore spread in order over the whole edge, one per two global-route cells and clear of the M7 straps, and the lower channel has no rows, so that their buffers land in the spine straight above them. Top signals use up to M7, and M8 and M9 carry supply only.
 
 Clock trees
 -----------

@@ -41,7 +41,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_bank/macros.tcl
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
 export PDN_TCL         = $(FLOW_DIR)/attn_bank/pdn.tcl
-export POST_PDN_TCL    = $(FLOW_DIR)/attn_bank/dead_ends.tcl
 export IO_CONSTRAINTS  = $(FLOW_DIR)/attn_bank/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
@@ -75,9 +74,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # take 20 ps from the flow SDC (attn_bank_flow.sdc, PORT HOLD MARGIN).
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
-# The SRAM outputs' slew depends on their load alone (typical-only views), and sign-off's extraction read 0.322 ns
-# on nets that the flow had left at its 0.32 ns limit, so repair keeps 10% below the limit.
-export SLEW_MARGIN     = 10
 
 # ROUTING AND REPORTS
 export SKIP_REPORT_METRICS = 1
