@@ -60,7 +60,7 @@ own-checks: reset-sim scan-sim-bank scan-sim-top scan-capture-top flat-timing cl
 views: flow-top-final
 	rm -rf build/views
 	mkdir -p build/views/attn_bank build/views/attn_top
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef build/views/attn_bank/
+	cp $(BANK_DONE)/6_final.gds $(BANK_DONE)/6_final.v $(BANK_DONE)/6_final.spef build/views/attn_bank/
 	cp $(BANK_VIEWS)/attn_bank.lef $(BANK_VIEWS)/attn_bank_*.lib constraints/attn_bank_*.sdc build/views/attn_bank/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef build/views/attn_top/
 	cp constraints/attn_top_*.sdc build/views/attn_top/

@@ -4,8 +4,8 @@
 FLAT_OUT     ?= $(ATTN_ROOT)/build/flat
 TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
-BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
-BANK_SPEF    ?= $(BANK_RESULTS)/6_final.spef
+BANK_NETLIST ?= $(BANK_DONE)/6_final.v
+BANK_SPEF    ?= $(BANK_DONE)/6_final.spef
 FLAT_CLOCKS  ?= propagated
 FLAT_VIEWS   ?= flat attn_top attn_bank
 FLAT_MODES   ?= func shift mbist
@@ -34,7 +34,7 @@ flat-session.%:
 
 # LAYOUT
 TOP_FINAL_ODB  ?= $(TOP_RESULTS)/6_final.odb
-BANK_FINAL_ODB ?= $(BANK_RESULTS)/6_final.odb
+BANK_FINAL_ODB ?= $(BANK_DONE)/6_final.odb
 
 check-layout:
 	status=0; \

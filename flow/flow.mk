@@ -17,7 +17,8 @@ BANK_VARS    = $(FLOW_BUILD)/attn_bank/objects/asap7/attn_bank/base/vars.tcl
 BANK_GP      = $(BANK_RESULTS)/3_3_place_gp.odb
 BANK_PLACED  = $(BANK_RESULTS)/3_6_place_repair_timing.odb
 BANK_ECO     = $(FLOW_BUILD)/attn_bank/results/asap7/attn_bank/eco
-BANK_FINAL   = $(BANK_RESULTS)/6_final.odb
+BANK_DONE    = $(BANK_ECO)
+BANK_FINAL   = $(BANK_DONE)/6_final.odb
 BANK_VIEWS   = $(FLOW_BUILD)/attn_bank/abstract
 BANK_EARLY_VIEWS = $(FLOW_BUILD)/attn_bank/abstract_placed
 TOP_RESULTS  = $(FLOW_BUILD)/attn_top/results/asap7/attn_top/base
@@ -57,13 +58,13 @@ flow-bank-final: flow-bank-route
 	$(ORFS_BANK) finish
 
 # ECO
-# The hold misses that sign-off found on the routed bank get buffers on the routed database, in a variant of its
-# own (eco), whose final report and GDS the flow then writes. Its detailed route still stops at DRT-1231 on a pin
-# far from the buffers, so the sign-off runs and the views use the bank without it.
+# The misses that sign-off found on the routed bank (flow/attn_bank/eco.txt) are fixed on the routed database, in
+# a variant of its own (eco), whose final report and GDS the flow then writes. Everything after it, the views and
+# sign-off included, reads that variant.
 flow-bank-eco: flow-bank-final
 	mkdir -p $(BANK_ECO)
 	$(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(BANK_VARS) ODB=$(BANK_RESULTS)/6_final.odb \
-	  ECO_HOLD_FIXES=flow/attn_bank/eco_hold.txt OUT_ODB=$(BANK_ECO)/6_1_fill.odb,eco_hold.tcl)
+	  ECO_FIXES=flow/attn_bank/eco.txt OUT_ODB=$(BANK_ECO)/6_1_fill.odb,eco.tcl)
 	cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO)/6_1_fill.sdc
 	cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO)/6_final.sdc
 	$(ORFS_BANK) FLOW_VARIANT=eco do-6_report do-gds
@@ -76,9 +77,9 @@ flow-bank-early-views: flow-bank-place
 	    SDC=constraints/attn_bank_views.sdc OUT=$(BANK_EARLY_VIEWS),write_abstract.tcl) || exit 1; \
 	done
 
-flow-bank-abstract: flow-bank-final
+flow-bank-abstract: flow-bank-eco
 	for corner in slow typical fast; do \
-	  $(call openroad,ABSTRACT_CORNER=$$corner VARS=$(BANK_VARS) ODB=$(BANK_FINAL) SPEF=$(BANK_RESULTS)/6_final.spef \
+	  $(call openroad,ABSTRACT_CORNER=$$corner VARS=$(BANK_VARS) ODB=$(BANK_FINAL) SPEF=$(BANK_DONE)/6_final.spef \
 	    SDC=constraints/attn_bank_views.sdc OUT=$(BANK_VIEWS),write_abstract.tcl) || exit 1; \
 	done
 
@@ -128,7 +129,7 @@ clock-check:
 	status=0; \
 	for level in attn_bank attn_top; do \
 	  for corner in typical slow fast; do \
-	    results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	    results=$(FLOW_BUILD)/$$level/results/asap7/$$level/$$( [ $$level = attn_bank ] && echo eco || echo base); \
 	    $(call openroad,CLOCK_CORNER=$$corner SLEW_LIMIT_PS=60 VARS=$(FLOW_BUILD)/$$level/objects/asap7/$$level/base/vars.tcl \
 	      ODB=$$results/6_final.odb SPEF=$$results/6_final.spef SDC=constraints/$${level}_func.sdc,clock_report.tcl) \
 	      > $(FLOW_BUILD)/$$level/clock_$$corner.txt 2>&1 || status=1; \

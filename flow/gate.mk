@@ -1,7 +1,7 @@
 GATE_OUT       ?= $(ATTN_ROOT)/build/gate
-BANK_NETLIST   ?= $(BANK_RESULTS)/6_final.v
+BANK_NETLIST   ?= $(BANK_DONE)/6_final.v
 TOP_NETLIST    ?= $(TOP_RESULTS)/6_final.v
-BANK_FINAL_ODB ?= $(BANK_RESULTS)/6_final.odb
+BANK_FINAL_ODB ?= $(BANK_DONE)/6_final.odb
 TOP_FINAL_ODB  ?= $(TOP_RESULTS)/6_final.odb
 SCAN_ORDER     ?= $(ATTN_ROOT)/doc/scan_order.csv
 

@@ -91,3 +91,68 @@ Bank in this pass
 -----------------
 
 The bank was rebuilt with the first pass's grid, the register arrays mapped to flops and a 20 ps hold margin. Global route ended with no overflow, and repair after it left +5.5 ps of setup and +20.0 ps of hold (global-route parasitics, 343 more hold buffers). Its detailed route converged more slowly than the first pass's (19,142, 4,782, 4,490, 2,503, 1,796 and 1,605 violations in the first six rounds, against 15,561, 2,086, 1,192 and 27 in the first four). It stood at 613 after twelve rounds, about ten minutes a round, and was stopped, so the bank has no routed layout from this pass either.
+
+Bank hold margin
+----------------
+
+The stalled bank route above had all of its last 652 violations in one corner, x 10 to 30 um and y 0 to 10 um, where the query and broadcast input pins sit. The 20 ps margin had been applied to every path at the fast corner, and it put 8,465 hold buffers into the bank against 1,868 in the first pass, most of them in front of the input-port registers and the shift links nearby. Only the input ports needed more than the first pass's 8 ps (sign-off read their hold up to 17 ps worse than the flow), so the margin is 8 ps again and the flow SDC takes the inputs' earliest arrival 12 ps earlier, which gives the ports 20 ps.
+
+============================= ================ ================
+Bank, same placement          20 ps everywhere 8 ps, 20 at ports
+============================= ================ ================
+Hold buffers after the tree   not kept         3,268
+Hold buffers after repair     8,465 in all     3,450 in all
+Cells after global route      61,961           51,569
+Detailed route                613 after 12     0 after 7 rounds
+Detailed route time           stopped at 2 h   20 min
+============================= ================ ================
+
+Detailed route went 15,572, 2,251, 1,430, 52, 9, 9 and 0. The sign-off run of that bank (commit f78305f) passed slack (setup +20.7 ps, hold +3.4 ps over func, shift and mbist at every corner), the proof against the RTL, equivalence, LVS and DRC. Two rows failed:
+
+* electrical: 9 pins at 0.322 ns against 0.32 ns (func, shift and mbist at FF), all loads of one BUFx10 net in the suffix store with a fanout of 93. The flow repairs to the limit itself, and the extraction read 2 ps more.
+* ir: 1.73% on VDD (12.1 mV) at one BUFx24 clock delay buffer, 4.7 um past the only M5 strap of the channel between two accumulator register files. That row ends at the macro halo, so its rails are fed from one side. The next worst cell reads 5.0 mV (0.71%), close to the first pass.
+
+We first tried both fixes in the flow: repair with a 10% slew margin, and placement blockages at every row end more than half a strap pitch past the last M5 strap (2,485 blockages, 646 um2). That bank routed clean, but its sign-off run was worse: 46 slew misses up to 0.353 ns at SS on the same kind of net, setup -11.7 ps at four macro inputs, one clock pin at 88.8 ps, and 221 n-wells without a tap, because fill cannot enter a blockage and the row ends were left without well. The flow went back to the bank of f78305f.
+
+Both misses are now fixed by an ECO on that routed bank (flow/eco.tcl, edits in flow/attn_bank/eco.txt), a stage of `make signoff` whose variant (eco) the views and sign-off read: one BUFx4f takes the nine far loads of the fanout-93 net, and the BUFx24 moves onto the channel's strap. Only the new and moved cells are legalized. The ECO's route destroys the wires of every net within 2 um of them (214 nets) and of every pin left without an access point (2,391 nets), and the detailed router then reroutes them.
+
+Top global route
+----------------
+
+The south nets' overflow came from the routing cells, not from a lack of M7. Global route divides the top into cells 0.57 um wide. A column that holds an M7 strap has its tracks blocked, and over a bank there is no horizontal layer to leave a column on outside the M6 bands, so each south net climbed the column of its pin. The placer had packed the pins two tracks apart (59 of them in 20 um), the columns next to them filled, and the rest spilled onto the blocked columns and onto M3 and M5 over the bank's blockage. Reading the router's own capacity and usage per cell (dbGCellGrid) on the overflowed result showed it: the free columns held 9 tracks with 1 used, and the overflowed ones were the strap columns and the columns beside the pin clusters.
+
+The pins now keep their order and are spread over the whole south edge, one per two routing cells and 0.7 um clear of every strap (flow/attn_top/global_route.tcl, 160 pins over 189 slots). The same placed top then routed with no overflow.
+
+========================= ============== ==============
+Top global route, 4_cts   pins packed    pins spread
+========================= ============== ==============
+Overflow after 3 rounds   10,952         not reported
+Overflow after 30 rounds  254            0
+M7 usage                  1.2%           1.3%
+========================= ============== ==============
+
+Bank clocks at the top
+----------------------
+
+The banks were hung on trunk nets near their clock pins, each by one long wire. That wire loaded the trunk, so every register behind it moved too: the registers' mean rose from 518.8 ps, when the banks' targets were set, to 574.0 ps by the end of the stage, and the banks' targets were missed by up to 113 ps (bank 3, the farthest from the clock port). Each bank's buffer is now fed by a chain of relays whose first stands at the trunk net's driver, so the trunk sees one input. The flow tries one to five relays from each of the nearest trunk nets and the port's net, and keeps the pair whose arrival lands nearest the target, weighing lateness four times, since delay buffers can still pad an early arrival.
+
+============ ============ ============ ============
+Slow, CTS    one wire     relays (a)   relays (b)
+============ ============ ============ ============
+Reg. mean    574.0        526.4        483.6
+Reg. skew    68.5         68.8         95.6
+u_bank0      -13.4        -3.5         -2.7
+u_bank1      +40.7        -2.8         -3.4
+u_bank2      -51.6        -3.2         -3.1
+u_bank3      +55.6        +42.7        +28.2
+Hold buffers 7,726        7,484        7,543
+============ ============ ============ ============
+
+Each bank row is its clock pin's arrival less its target (the registers' mean less the view's insertion), in ps, from flow/clock_report.tcl on each 4_cts database (placement parasitics, slow). Columns one wire and (a) use the estimated bank views (insertion 324.3 ps) with the same placement; (b) is the top placed against the routed bank (268.7 ps), where the relays are chosen with the weighting above. Bank 3's pin is about 280 um from the clock port, and five relays could not bring it below 243 ps, so the registers' mean now has to reach the view's insertion plus 250 ps, where it had 200.
+
+South nets at the top
+---------------------
+
+With the pins spread, the first global route of the next top ended with no overflow, but the route after repair ran for over 40 minutes and was stopped. Global-route parasitics read 233 slew misses, up to 1.67 ns at the AHB registers. The cells on the south pins' nets (port buffers, repair buffers, the scan_out buffers, hold buffers on scan_en and test_mode) had been placed beside their pins, and the legalizer found no row nearer than the channel between the lower banks: 69 of them stood at x = 170 to 173 um and y = 1 to 22 um in the placed top, up to 170 um along the die's edge from their pins. Their wires then ran along the edge in the two routing cells of height below the banks.
+
+The lower channel now has no rows (flow/attn_top/channel_rows.tcl, 619 rows and their 1,238 tap cells), and the pins are spread before global placement, so the only legal sites for those cells are in the spine above their pins. The channel had been kept for repeaters on nets over the lower banks, and the south nets are the only such nets.

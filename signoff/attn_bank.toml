@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/attn_bank/results/asap7/attn_bank/base/1_2_yosys.v"
-odb = "build/flow/attn_bank/results/asap7/attn_bank/base/6_final.odb"
-gds = "build/flow/attn_bank/results/asap7/attn_bank/base/6_final.gds"
+odb = "build/flow/attn_bank/results/asap7/attn_bank/eco/6_final.odb"
+gds = "build/flow/attn_bank/results/asap7/attn_bank/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -52,7 +52,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "attn_bank"
 lef = "$views/attn_bank.lef"
-gds = "build/flow/attn_bank/results/asap7/attn_bank/base/6_final.gds"
+gds = "build/flow/attn_bank/results/asap7/attn_bank/eco/6_final.gds"
 lib = { slow = "$views/attn_bank_slow.lib", typical = "$views/attn_bank_typical.lib", fast = "$views/attn_bank_fast.lib" }
 
 # SCAN

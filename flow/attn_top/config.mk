@@ -22,7 +22,7 @@ export ADDITIONAL_LEFS = $(PDK_VIEWS)/lef/fakeram7_256x256.lef $(BANK_VIEWS)/att
 export ADDITIONAL_LIBS = $(PDK_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(BANK_VIEWS)/attn_bank_slow.lib \
   $(foreach m,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(PDK_VIEWS)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
-export ADDITIONAL_GDS  = $(FLOW_BUILD)/attn_bank/results/asap7/attn_bank/base/6_final.gds
+export ADDITIONAL_GDS  = $(FLOW_BUILD)/attn_bank/results/asap7/attn_bank/eco/6_final.gds
 
 # CORNERS
 export CORNER          = WC

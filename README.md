@@ -66,7 +66,7 @@ Open:
 Running it
 ----------
 
-`make test` is what CI runs: the model's self-test, `signoff run --only lock,design,bench`, the mutants and the coverage at both levels, the bank through placement with the constraint, macro and supply checks and the floorplan check, and `signoff run --early` on the bank's placed database and the top's synthesized netlist.
+`make -j4 test` is what CI runs: the model's self-test, `signoff run --only lock,design,bench`, the mutants and the coverage at both levels, the bank through placement with the constraint, macro and supply checks and the floorplan check, and `signoff run --early` on the bank's placed database and the top's synthesized netlist.
 
 `make signoff` builds both levels from the sources to GDS, runs signoff at each level and then the project's own checks (`make own-checks`: four-state reset and scan shift simulations, flat timing, clock tree, floorplan and layout). `make views` collects the hand-off views. `make ir-early` runs the early IR check on the placed levels, and `make scan-map` writes the test pin map. The flow runs at 8 threads (`FLOW_CORES`).
 
