@@ -6,7 +6,8 @@ FLOW_CORES ?= 8
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
+# ORFS's own makefile is not safe in parallel (a stage's .sdc goes missing), so it runs alone under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_BANK = $(ORFS) DESIGN_CONFIG=$(ATTN_ROOT)/flow/attn_bank/config.mk WORK_HOME=$(FLOW_BUILD)/attn_bank
 ORFS_TOP  = $(ORFS) DESIGN_CONFIG=$(ATTN_ROOT)/flow/attn_top/config.mk WORK_HOME=$(FLOW_BUILD)/attn_top \
