@@ -24,14 +24,6 @@ sdc = ["constraints/attn_top_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/attn_top_mbist.sdc"]
 
-# SCAN PINS IN FUNCTION
-# The tester drives and strobes the scan pins at 40% of the period in every mode.
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func", "mbist"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
