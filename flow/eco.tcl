@@ -17,6 +17,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 #   hold PIN COUNT       COUNT BUFx2 in front of a load pin, about 12 ps each at the fast corner
 #   split CELL PIN...    one buffer of that cell in front of those loads of a net, to cut its load
 #   move INSTANCE X Y    an instance moved to X Y in um, then legalized
+#   fanout LIMIT CELL    every signal net with more loads than LIMIT: its farther half of loads behind one
+#                        buffer of that cell, placed at their centre
 set file [open $::env(ECO_FIXES)]
 set lines [split [read $file] \n]
 close $file
@@ -36,7 +38,7 @@ foreach line $lines {
         if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 980 "No pin $pin_name." }
         set buffer [insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_$index \
           -net_name eco_${index}_net]
-        lappend added [get_full_name $buffer]
+        lappend added [[sta::sta_to_db_inst $buffer] getName]
         incr index
       }
     }
@@ -49,7 +51,7 @@ foreach line $lines {
       }
       set buffer [insert_buffer -load_pins $pins -buffer_cell [lindex $fields 1] -buffer_name eco_$index \
         -net_name eco_${index}_net]
-      lappend added [get_full_name $buffer]
+      lappend added [[sta::sta_to_db_inst $buffer] getName]
       incr index
     }
     move {
@@ -58,6 +60,43 @@ foreach line $lines {
       if {$inst eq "NULL"} { utl::error FLW 984 "No instance $name." }
       $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
       lappend added $name
+    }
+    fanout {
+      lassign $fields kind limit cell
+      set wide {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $limit} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+        lappend wide $net
+      }
+      foreach net $wide {
+        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          lassign [[$iterm getInst] getLocation] lx ly
+          lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm $lx $ly]
+        }
+        set loads [lsort -real -index 0 $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set pins {}
+        set sx 0
+        set sy 0
+        foreach load $far {
+          lassign $load distance iterm lx ly
+          lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set sx [expr {$sx + $lx}]
+          set sy [expr {$sy + $ly}]
+        }
+        set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name eco_$index -net_name eco_${index}_net]
+        set inst [sta::sta_to_db_inst $buffer]
+        set name [$inst getName]
+        $inst setLocation [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]
+        utl::info FLW 986 "ECO: [$net getName] with [llength $loads] loads split, [llength $far] behind $name."
+        lappend added $name
+        incr index
+      }
     }
     default { utl::error FLW 985 "Unknown ECO edit: $line" }
   }
