@@ -46,8 +46,8 @@ early: ci-flow flow-bank-early-views flow-top-synth
 # even after a failure, and the target fails at the end if any did.
 signoff: flow-top-final
 	status=0; \
-	$(SIGNOFF) run signoff/attn_bank.toml || status=1; \
-	$(SIGNOFF) run signoff/attn_top.toml || status=1; \
+	$(SIGNOFF) run signoff/attn_bank.toml --record || status=1; \
+	$(SIGNOFF) run signoff/attn_top.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

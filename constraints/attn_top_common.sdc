@@ -47,20 +47,16 @@ set_output_delay {*}$outside -min 0 [get_ports {res_tvalid res_tdata* res_tlast 
 # SCAN
 # In shift the tester drives and strobes the scan pins at 40% of the shift period. In func and mbist scan_en holds
 # every SI unselected: scan_in reaches only the RTL's lockup latch and, through it, a bank's scan_in, and scan_out
-# shows the last flop of a segment, which nothing outside strobes. There the scan pins are bounded by one core
-# period from the ideal edge, as the resets are, with no hold relation.
+# shows the last flop of a segment, which nothing outside strobes. There the scan pins are asynchronous, bounded
+# by one core period with no clock and so no hold relation.
 if {$test_level} {
   set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports scan_in*]
   set_input_delay {*}$outside -min 0 [get_ports scan_in*]
   set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
-  set_input_delay -clock clk 0 [get_ports scan_in*]
-  set_output_delay -clock clk 0 [get_ports scan_out*]
-  set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay $clk_period -from [get_ports scan_in*]
   set_max_delay $clk_period -ignore_clock_latency -to [get_ports scan_out*]
-  set_false_path -hold -from [get_ports scan_in*]
-  set_false_path -hold -to [get_ports scan_out*]
 }
 
 # AHB-LITE

@@ -142,6 +142,8 @@ clock-check:
 flow-images:
 	cd $(ATTN_ROOT) && ODB=$(BANK_PLACED) PNG=runs/attn_bank_place.png WIDTH=600 openroad -python -exit flow/layout_image.py
 	cd $(ATTN_ROOT) && ODB=$(TOP_PLACED) PNG=runs/attn_top_place.png WIDTH=620 openroad -python -exit flow/layout_image.py
+	cd $(ATTN_ROOT) && ODB=$(BANK_FINAL) PNG=runs/attn_bank_route.png WIDTH=600 openroad -python -exit flow/layout_image.py
+	cd $(ATTN_ROOT) && ODB=$(TOP_FINAL) PNG=runs/attn_top_route.png WIDTH=620 openroad -python -exit flow/layout_image.py
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/attn_bank $(FLOW_BUILD)/attn_top

@@ -156,3 +156,22 @@ South nets at the top
 With the pins spread, the first global route of the next top ended with no overflow, but the route after repair ran for over 40 minutes and was stopped. Global-route parasitics read 233 slew misses, up to 1.67 ns at the AHB registers. The cells on the south pins' nets (port buffers, repair buffers, the scan_out buffers, hold buffers on scan_en and test_mode) had been placed beside their pins, and the legalizer found no row nearer than the channel between the lower banks: 69 of them stood at x = 170 to 173 um and y = 1 to 22 um in the placed top, up to 170 um along the die's edge from their pins. Their wires then ran along the edge in the two routing cells of height below the banks.
 
 The lower channel now has no rows (flow/attn_top/channel_rows.tcl, 619 rows and their 1,238 tap cells), and the pins are spread before global placement, so the only legal sites for those cells are in the spine above their pins. The channel had been kept for repeaters on nets over the lower banks, and the south nets are the only such nets.
+
+Bank ECO
+--------
+
+The first ECO took only the nine far loads of the one failing net and rerouted the whole block. Its sign-off run passed LVS, DRC and the proof, and the drop fell to 0.85% with the BUFx24 on the strap, but 30 loads of another BUFx10 net (u_pv/net6168, fanout 107) now read up to 0.349 ns at FF, and three register-file inputs missed hold by up to 2.6 ps. The high-fanout nets all sit near the limit, and which one crosses it moves with the route, so the second ECO splits every signal net with more than 64 loads (32 nets, the farther half of each behind a BUFx10 at its loads' centre) and adds one BUFx2 at the five register-file inputs that were within 1 ps.
+
+=================== ============== =============== ============== ==============
+Bank sign-off       f78305f        row-end blocks  first ECO      second ECO
+=================== ============== =============== ============== ==============
+Electrical          9 pins, 0.322  46 pins, 0.353  30 pins, 0.349 pass
+Setup, SS           +20.7 ps       -11.7 ps        +24.3 ps       +22.5 ps
+Hold, FF            +3.4 ps        -0.03 ps        -2.6 ps        -0.21 ps
+IR, VDD             1.73%          not run         0.85%          0.85%
+Power (window)      85.12 mW       not run         85.12 mW       85.13 mW
+LVS                 pass           221 wells       pass           pass
+Cells (placed)      51,569         51,993 (GRT)    51,570         51,606
+=================== ============== =============== ============== ==============
+
+The second ECO's bank (commit 205cbbd) passes 25 checks, electrical among them. Three register-file inputs of the accumulators still miss hold at FF by 0.21 ps at worst (0.26 ps in all), and the drop stays at 0.85%; both are open in signoff/pending. A further ECO round with hold buffers on those inputs was not run, since each full reroute has moved the marginal inputs so far.
