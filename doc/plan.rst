@@ -163,7 +163,7 @@ Scan and MBIST
 
 There are 32 chains at scan_in[31:0] and scan_out[31:0], eight in each bank. Top chain i enters bank i/8 as its chain i mod 8 through the DLLx1 lockup latch of the RTL, and leaves it through a second DLLx1 latch into a top segment that ends at scan_out[i]. The segment follows the bank, so the RTL's latch keeps scan_in as its input and the proofs against the RTL find it unchanged. All scan pins sit on the south edge with the other test pins. Every flop on clk and hclk is scanned. scan_en and test_mode reach the scan enables and clock-gate test enables without a register, because a scanned port register would shift them away on the first shift clock. Our own odb script swaps flops to SDFH and stitches chains by location, since scan_replace fails on ASAP7. SDFH has only QN, so chains invert.
 
-In func and mbist the constraints cut setup to the banks' scan_in pins. The cut is safe because scan_en is held at 0 in those modes and reaches the SE pin of every scan flop without a register (the floorplan check fails any SE pin that buffers, or inverters in pairs, do not lead back to scan_en), so SI is never selected and no path that ends at SI can change a captured value. The bank's timing model keeps its setup check on scan_in without that condition, which is why the cut is needed.
+In func and mbist nothing that enters at scan_in is captured and nothing outside strobes scan_out, so the scan ports are bounded there as asynchronous ports, by one core period with no clock; the tester's 40% budget applies in shift. In func and mbist the constraints also cut setup to the banks' scan_in pins. The cut is safe because scan_en is held at 0 in those modes and reaches the SE pin of every scan flop without a register (the floorplan check fails any SE pin that buffers, or inverters in pairs, do not lead back to scan_en), so SI is never selected and no path that ends at SI can change a captured value. The bank's timing model keeps its setup check on scan_in without that condition, which is why the cut is needed.
 
 The chain links inside the top are not cut. The Liberty setup check at SI does not depend on SE, so they are timed at 1 ns in func, and the flow repairs their hold for shift against that setup. A link between clk and hclk falls under the one-period bound of the crossing. A lockup latch clocked by hclk would launch at hclk's falling edge, 1 ns after the rising edge, and miss that bound by design, so each segment puts its hclk flops last and enters them from clk through a latch that launches at clk's falling edge.
 

@@ -32,6 +32,11 @@ bank, macro M5 0.312     detailed   +5.1    0         +20.0    0         1,257 a
 bank, first grid         detailed   +5.5    0         +20.0    0         613 after 12 rounds  stopped      closure.rst
 top, M7 1.8 um           global     n/a     n/a       n/a      6,538     not run              stopped      closure.rst
 top, south scan pins     tree       -20.6   n/a       +7.9     254       not run              GRT-0232     closure.rst
+bank, 8 ps, ports 20     signoff    +20.7   0         +3.4     0         0                    51,569 cells closure.rst
+bank, row-end blocks     signoff    -11.7   -17.8     -0.03    0         0, 221 wells (LVS)   51,993 cells closure.rst
+bank, first ECO          signoff    +24.3   0         -2.6     0         0                    51,570 cells closure.rst
+bank, second ECO         signoff    +22.5   0         -0.21    0         0                    51,606 cells signoff_attn_bank.txt
+top, pins spread         global     n/a     n/a       n/a      0         not run              stopped      closure.rst
 ======================== ========== ======= ========= ======== ========= ==================== ============ ======================
 
 * synthesis.rst: cell counts of the first syntheses and the choice of LANES = 4.
@@ -42,6 +47,8 @@ top, south scan pins     tree       -20.6   n/a       +7.9     254       not run
 * bank_route.rst: the bank's clock tree, global and detailed route.
 * top_route.rst: the top's clock tree against the banks' views and its routing.
 * flat_timing.rst: both levels timed flat with their own parasitics.
+* closure.rst: this pass, from the first sign-off runs' misses to the bank's ECO and the top's south nets.
+* power_window.rst: the workload's peak window that sign-off's power takes.
 * signoff_attn_bank.txt and signoff_attn_top.txt: the verdict lines of each level's whole sign-off run.
 
 Pictures: attn_bank_place.png and attn_top_place.png (placed), attn_bank_route.png and attn_top_route.png (routed); macros blue, M6 bus bands green, pins red.

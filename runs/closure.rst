@@ -100,21 +100,20 @@ The stalled bank route above had all of its last 652 violations in one corner, x
 ============================= ================ ================
 Bank, same placement          20 ps everywhere 8 ps, 20 at ports
 ============================= ================ ================
-Hold buffers after the tree   not kept         3,268
-Hold buffers after repair     8,465 in all     3,450 in all
-Cells after global route      61,961           51,569
+Hold buffers after the tree   8,465            2,717
+Instances after the tree      61,961           55,692
 Detailed route                613 after 12     0 after 7 rounds
 Detailed route time           stopped at 2 h   20 min
 ============================= ================ ================
 
-Detailed route went 15,572, 2,251, 1,430, 52, 9, 9 and 0. The sign-off run of that bank (commit f78305f) passed slack (setup +20.7 ps, hold +3.4 ps over func, shift and mbist at every corner), the proof against the RTL, equivalence, LVS and DRC. Two rows failed:
+Hold buffers are the cells named hold* in each 4_cts database, counted the same way as the first pass's 1,868; instances include taps and endcaps. Detailed route went 15,572, 2,251, 1,430, 52, 9, 9 and 0. The sign-off run of that bank (commit f78305f) passed slack (setup +20.7 ps, hold +3.4 ps over func, shift and mbist at every corner), the proof against the RTL, equivalence, LVS and DRC. Two rows failed:
 
 * electrical: 9 pins at 0.322 ns against 0.32 ns (func, shift and mbist at FF), all loads of one BUFx10 net in the suffix store with a fanout of 93. The flow repairs to the limit itself, and the extraction read 2 ps more.
 * ir: 1.73% on VDD (12.1 mV) at one BUFx24 clock delay buffer, 4.7 um past the only M5 strap of the channel between two accumulator register files. That row ends at the macro halo, so its rails are fed from one side. The next worst cell reads 5.0 mV (0.71%), close to the first pass.
 
 We first tried both fixes in the flow: repair with a 10% slew margin, and placement blockages at every row end more than half a strap pitch past the last M5 strap (2,485 blockages, 646 um2). That bank routed clean, but its sign-off run was worse: 46 slew misses up to 0.353 ns at SS on the same kind of net, setup -11.7 ps at four macro inputs, one clock pin at 88.8 ps, and 221 n-wells without a tap, because fill cannot enter a blockage and the row ends were left without well. The flow went back to the bank of f78305f.
 
-Both misses are now fixed by an ECO on that routed bank (flow/eco.tcl, edits in flow/attn_bank/eco.txt), a stage of `make signoff` whose variant (eco) the views and sign-off read: one BUFx4f takes the nine far loads of the fanout-93 net, and the BUFx24 moves onto the channel's strap. Only the new and moved cells are legalized. The ECO's route destroys the wires of every net within 2 um of them (214 nets) and of every pin left without an access point (2,391 nets), and the detailed router then reroutes them.
+Both misses are now fixed by an ECO on that routed bank (flow/eco.tcl, edits in flow/attn_bank/eco.txt), a stage of `make signoff` whose variant (eco) the views and sign-off read. Only the new and moved cells are legalized. Rerouting only the nets within 2 um of the edits (214) and those whose pins had lost their access points (2,391) stopped at DRT-1231 on an untouched pin (fill_data_q[41]/SE) after two rounds, as the earlier ECO of the first pass had. The ECO now destroys every signal wire and reroutes the block along the updated global route, in about 20 minutes at 8 threads.
 
 Top global route
 ----------------
@@ -136,19 +135,19 @@ Bank clocks at the top
 
 The banks were hung on trunk nets near their clock pins, each by one long wire. That wire loaded the trunk, so every register behind it moved too: the registers' mean rose from 518.8 ps, when the banks' targets were set, to 574.0 ps by the end of the stage, and the banks' targets were missed by up to 113 ps (bank 3, the farthest from the clock port). Each bank's buffer is now fed by a chain of relays whose first stands at the trunk net's driver, so the trunk sees one input. The flow tries one to five relays from each of the nearest trunk nets and the port's net, and keeps the pair whose arrival lands nearest the target, weighing lateness four times, since delay buffers can still pad an early arrival.
 
-============ ============ ============ ============
-Slow, CTS    one wire     relays (a)   relays (b)
-============ ============ ============ ============
-Reg. mean    574.0        526.4        483.6
-Reg. skew    68.5         68.8         95.6
-u_bank0      -13.4        -3.5         -2.7
-u_bank1      +40.7        -2.8         -3.4
-u_bank2      -51.6        -3.2         -3.1
-u_bank3      +55.6        +42.7        +28.2
-Hold buffers 7,726        7,484        7,543
-============ ============ ============ ============
+============ ============ ============ ============ ============
+Slow, CTS    one wire     relays (a)   relays (b)   relays (c)
+============ ============ ============ ============ ============
+Reg. mean    574.0        526.4        483.6        523.1
+Reg. skew    68.5         68.8         95.6         74.0
+u_bank0      -13.4        -3.5         -2.7         -2.3
+u_bank1      +40.7        -2.8         -3.4         -7.5
+u_bank2      -51.6        -3.2         -3.1         +0.4
+u_bank3      +55.6        +42.7        +28.2        -5.3
+Hold buffers 7,726        7,484        7,543        4,497
+============ ============ ============ ============ ============
 
-Each bank row is its clock pin's arrival less its target (the registers' mean less the view's insertion), in ps, from flow/clock_report.tcl on each 4_cts database (placement parasitics, slow). Columns one wire and (a) use the estimated bank views (insertion 324.3 ps) with the same placement; (b) is the top placed against the routed bank (268.7 ps), where the relays are chosen with the weighting above. Bank 3's pin is about 280 um from the clock port, and five relays could not bring it below 243 ps, so the registers' mean now has to reach the view's insertion plus 250 ps, where it had 200.
+Each bank row is its clock pin's arrival less its target (the registers' mean less the view's insertion), in ps, from flow/clock_report.tcl on each 4_cts database (placement parasitics, slow). Columns one wire and (a) use the estimated bank views (insertion 324.3 ps) with the same placement; (b) is the top placed against the routed bank (268.7 ps), where the relays are chosen with the weighting above, and (c) the top of the last run, with the registers' mean at the view's insertion plus 250 ps (view insertion 268.9 ps). Bank 3's pin is about 280 um from the clock port, and five relays could not bring it below 243 ps, so the registers' mean now has to reach the view's insertion plus 250 ps, where it had 200.
 
 South nets at the top
 ---------------------
@@ -160,7 +159,7 @@ The lower channel now has no rows (flow/attn_top/channel_rows.tcl, 619 rows and 
 Bank ECO
 --------
 
-The first ECO took only the nine far loads of the one failing net and rerouted the whole block. Its sign-off run passed LVS, DRC and the proof, and the drop fell to 0.85% with the BUFx24 on the strap, but 30 loads of another BUFx10 net (u_pv/net6168, fanout 107) now read up to 0.349 ns at FF, and three register-file inputs missed hold by up to 2.6 ps. The high-fanout nets all sit near the limit, and which one crosses it moves with the route, so the second ECO splits every signal net with more than 64 loads (32 nets, the farther half of each behind a BUFx10 at its loads' centre) and adds one BUFx2 at the five register-file inputs that were within 1 ps.
+The first ECO put one BUFx4f in front of the nine far loads of the failing net and moved the BUFx24 onto the channel's strap. Its sign-off run passed LVS, DRC and the proof, and the drop fell to 0.85% with the BUFx24 on the strap, but 30 loads of another BUFx10 net (u_pv/net6168, fanout 107) now read up to 0.349 ns at FF, and three register-file inputs missed hold by up to 2.6 ps. The high-fanout nets all sit near the limit, and which one crosses it moves with the route, so the second ECO splits every signal net with more than 64 loads (32 nets, the farther half of each behind a BUFx10 at its loads' centre) and adds one BUFx2 at the five register-file inputs that were within 1 ps.
 
 =================== ============== =============== ============== ==============
 Bank sign-off       f78305f        row-end blocks  first ECO      second ECO
@@ -174,4 +173,18 @@ LVS                 pass           221 wells       pass           pass
 Cells (placed)      51,569         51,993 (GRT)    51,570         51,606
 =================== ============== =============== ============== ==============
 
-The second ECO's bank (commit 205cbbd) passes 25 checks, electrical among them. Three register-file inputs of the accumulators still miss hold at FF by 0.21 ps at worst (0.26 ps in all), and the drop stays at 0.85%; both are open in signoff/pending. A further ECO round with hold buffers on those inputs was not run, since each full reroute has moved the marginal inputs so far.
+The second ECO's bank (edits of 205cbbd, signed off with `--record` at e76435d) passes 26 checks, electrical and the proof against the RTL among them. Three register-file inputs of the accumulators still miss hold at FF by 0.21 ps at worst (0.26 ps in all), and the drop stays at 0.85%; both are open in signoff/pending. A further ECO round with hold buffers on those inputs was not run, since each full reroute has moved the marginal inputs so far.
+
+Top timing at global route
+--------------------------
+
+The top of the last run (south pins spread, lower channel without rows, relays with the 250 ps rule) was placed with -2.1 ps of setup at ideal clocks and came out of the tree with +5.2 ps of setup and +7.8 ps of hold (placement parasitics, clock wires estimated as M5). Its first global route ended with no overflow after 30 rounds. Global-route parasitics then read:
+
+::
+
+    repair_timing (setup), 327 endpoints   WNS -624.8 ps   u_merge/operand_b_q[26]/D
+    repair_timing (hold)                   WNS -178.2 ps   u_fill/k_limit_q[28]/D
+
+Estimating the clock wires as M4 or M3 in place of M5 moves the banks' clock pins by 1 to 39 ps and the registers' mean by 12 to 36 ps, which does not account for either figure. The hold repair stood at -154.9 ps after 130 rounds and 713 buffers (TNS from -108.7 to -103.4 ns) and the run was stopped there, so no sign-off run of this top exists. The first pass's top rows in signoff/pending keep their figures.
+
+A separate session on the same tree database (4_cts.odb), with a global route of three rounds and its parasitics, read -3.1 ps of hold at u_fill/k_limit_q[28] (from u_bank3) and +123.5 ps of setup at u_merge/operand_b_q[26]. The gap therefore arises inside the stage, after the first route: its repair inserted 122 buffers and resized 35 cells, and the detailed placement that follows may move any cell up to 3,200 sites and 640 rows, clock buffers and the banks' relays included. That is the next thing to check, by comparing the clock arrivals of the stage's database with the tree's; it was not checked in this session.

@@ -19,3 +19,16 @@ ir-early                            pass   bank 0.25% at the workload's power af
 =================================== ====== =================================================================================
 
 Each check was seen to fail on a bad input: the records of the scripts that wrote them give the inputs, and flow-check failed on the routed bank (SE pins behind repair buffers) before it learned to follow buffers.
+
+This pass
+---------
+
+Only the bank's own layout and clock checks were run on a layout of this pass, by hand on the ECO'd bank of e76435d with its SPEF. The other own checks need the top's routed layout, which this pass does not have.
+
+=================================== ====== =================================================================================
+Check                               Result Figures
+=================================== ====== =================================================================================
+check_layout.tcl, bank              pass   SLVT 24.3%, utilization 55.5%, 873 of 2,607 M6 tracks in the bands, no wire above M6
+clock_report.tcl, bank, typical     pass   clock-pin slew 23.2 ps at most, skew 44.9 ps
+clock_report.tcl, bank, slow        pass   insertion 267.1 to 323.0 ps, skew 55.9 ps
+=================================== ====== =================================================================================
