@@ -16,8 +16,8 @@ Status
 
 Neither level is signed off. This is the closure pass, which takes the misses of the first whole sign-off runs (commit 1b3367d) by cause; [runs/closure.rst](runs/closure.rst) records it. Figures below come from commit e76435d, whose bank is the one built by the flow and ECO edits of 205cbbd, and from the runs named in the last column, unless a row names 1b3367d.
 
-* **attn_bank: SIGNOFF OPEN** (`signoff run --record` at e76435d, the bank with its ECO). 26 checks pass, electrical, LVS, DRC, both proofs and the clocks among them. Two rows stay open in [signoff/pending](signoff/pending): hold misses of 0.21 ps at worst at three accumulator register-file inputs at FF, and static IR drop of 0.85% against 0.5%. The run's figures were recorded with `--record`.
-* **attn_top: no sign-off run of this pass.** The top was rebuilt against the ECO'd bank's views and routes globally with no overflow, but global-route parasitics read -625 ps of setup (u_merge operands) and -178 ps of hold (u_fill limit registers) where the tree's estimate read +5.2 ps and +7.8 ps, and the cause was not found in this session. Its hold repair was stopped at -155 ps. Its last whole run is still that of 1b3367d (SIGNOFF FAIL), and its rows in signoff/pending keep their first-pass figures with the fix made since.
+* **attn_bank: SIGNOFF OPEN** (`signoff run --record` at e76435d, the bank with its ECO). 26 checks pass, electrical, LVS, DRC, both proofs and the clocks among them. Two rows stay open in [signoff/pending](signoff/pending): hold misses of 0.21 ps at worst at three accumulator register-file inputs at FF, and static IR drop of 0.85% against 0.5%.
+* **attn_top: no sign-off run of this pass.** The top was rebuilt against the ECO'd bank's views and routes globally with no overflow, but global-route parasitics read -625 ps of setup (u_merge operands) and -178 ps of hold (u_fill limit registers) where the tree's estimate read +5.2 ps and +7.8 ps. A plain global route of the same tree database reads +123.5 ps and -3.1 ps on those endpoints, so the gap arises in the stage's own repair and placement; it was not traced further, and the stage's hold repair was stopped at -155 ps. Its last whole run is still that of 1b3367d (SIGNOFF FAIL), and its rows in signoff/pending keep their first-pass figures with the fix made since.
 
 The fixes of this pass:
 
@@ -25,7 +25,7 @@ The fixes of this pass:
 * Bank hold: 8 ps of margin everywhere and 20 ps at the input ports in place of 20 ps everywhere, which had added 6,600 hold buffers and stalled detailed route in the port corner. The bank routed clean in seven rounds.
 * Bank ECO as a scripted stage of `make signoff` (flow/eco.tcl with flow/attn_bank/eco.txt): every net with more than 64 loads split behind a BUFx10, hold buffers at five register-file inputs, and one BUFx24 clock buffer moved off a dead-end row onto a strap. It took the bank's electrical row to a pass and its drop from 1.73% to 0.85%.
 * Top south pins: spread in order over the whole south edge, one per two routing cells clear of the M7 straps, and the lower channel has no rows, so that the south nets' buffers sit in the spine above their pins. Global route went from 254 overflowed cells to none.
-* Top tree: each bank's clock hangs on a relay chain whose first buffer stands at the trunk net's driver. All four banks land within 6 ps of their targets (bank 3 was 98 ps late), and the tree's hold repair inserted 4,497 buffers, against 7,726 with the earlier hang (the first pass's routed top carried 7,969).
+* Top tree: each bank's clock hangs on a relay chain whose first buffer stands at the trunk net's driver. All four banks land within 8 ps of their targets (bank 3 was 98 ps late), and the tree's hold repair inserted 4,497 buffers, against 7,726 with the earlier hang (the first pass's routed top carried 7,969).
 * Scan: each chain runs scan_in, the RTL's lockup latch, the bank chain, a second latch and the top segment, and scan_out has one driver. The scan pins are on the south edge. In func and mbist the scan ports are bounded as asynchronous ports, and the 40% budget applies in shift. Capture pulses one clock domain at a time (design review row 16), and the scan simulation shows it.
 * The top's abstract of the bank blocks every full-width layer to the bank's edge (the first pass's LVS shorts and DRC markers), and the top is floorplanned against the routed bank's views.
 * Power is averaged over the workload's peak window, in which every bank has work and the suffix fill streams (runs/power_window.rst).
