@@ -187,4 +187,4 @@ The top of the last run (south pins spread, lower channel without rows, relays w
 
 Estimating the clock wires as M4 or M3 in place of M5 moves the banks' clock pins by 1 to 39 ps and the registers' mean by 12 to 36 ps, which does not account for either figure. The hold repair stood at -154.9 ps after 130 rounds and 713 buffers (TNS from -108.7 to -103.4 ns) and the run was stopped there, so no sign-off run of this top exists. The first pass's top rows in signoff/pending keep their figures.
 
-A separate session on the same tree database (4_cts.odb), with a global route of three rounds and its parasitics, read -3.1 ps of hold at u_fill/k_limit_q[28] (from u_bank3) and +123.5 ps of setup at u_merge/operand_b_q[26]. The gap therefore arises inside the stage, after the first route: its repair inserted 122 buffers and resized 35 cells, and the detailed placement that follows may move any cell up to 3,200 sites and 640 rows, clock buffers and the banks' relays included. That is the next thing to check, by comparing the clock arrivals of the stage's database with the tree's; it was not checked in this session.
+A separate session on the same tree database (4_cts.odb), with a global route of three rounds and its parasitics, read -3.1 ps of hold at u_fill/k_limit_q[28] (from u_bank3) and +123.5 ps of setup at u_merge/operand_b_q[26], and -9.9 ps and -31.4 ps at worst over the design. The stage's repair (repair_design, then detailed placement with its reach of 3,200 sites and 640 rows, then the incremental route) left all four figures unchanged and moved none of the banks' clock buffers or relays. What that session did not repeat is the flow's 30 rounds of overflow removal in the first route, which reroute nets around congested cells, so the gap most likely lies in detours taken there. Tracing the two paths on the stage's own database is the next step.
