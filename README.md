@@ -69,7 +69,7 @@ Open:
 * The top's IR drop, hclk clock-pin slew and port skew, and the flat-timing and clock-check misses of the first pass (runs/own_checks.rst).
 * The own checks have not been run on a layout of this pass, and the test pin map and scan order in doc/ are still those of 1b3367d.
 * `make signoff` has not been run from a clean checkout. The layouts of this pass were built stage by stage from the committed files, in separate build folders, at 8 threads.
-* The hand-off views, integration notes and release of the next issue have not been started.
+* The hand-off views, the integration notes and release 1.0 have not been started.
 
 Running it
 ----------
