@@ -187,4 +187,13 @@ The top of the last run (south pins spread, lower channel without rows, relays w
 
 Estimating the clock wires as M4 or M3 in place of M5 moves the banks' clock pins by 1 to 39 ps and the registers' mean by 12 to 36 ps, which does not account for either figure. The hold repair stood at -154.9 ps after 130 rounds and 713 buffers (TNS from -108.7 to -103.4 ns) and the run was stopped there, so no sign-off run of this top exists. The first pass's top rows in signoff/pending keep their figures.
 
-A separate session on the same tree database (4_cts.odb), with a global route of three rounds and its parasitics, read -3.1 ps of hold at u_fill/k_limit_q[28] (from u_bank3) and +123.5 ps of setup at u_merge/operand_b_q[26], and -9.9 ps and -31.4 ps at worst over the design. The stage's repair (repair_design, then detailed placement with its reach of 3,200 sites and 640 rows, then the incremental route) left all four figures unchanged and moved none of the banks' clock buffers or relays. What that session did not repeat is the flow's 30 rounds of overflow removal in the first route, which reroute nets around congested cells, so the gap most likely lies in detours taken there. Tracing the two paths on the stage's own database is the next step.
+A separate session on the same tree database (4_cts.odb), with a global route of three rounds and its parasitics, read -3.1 ps of hold at u_fill/k_limit_q[28] (from u_bank3) and +123.5 ps of setup at u_merge/operand_b_q[26], and -9.9 ps and -31.4 ps at worst over the design. The stage's repair (repair_design, then detailed placement with its reach of 3,200 sites and 640 rows, then the incremental route) left all four figures unchanged and moved none of the banks' clock buffers or relays. A third session repeated the flow's first route with its 30 rounds of overflow removal, and the gap appeared: -361.6 ps of setup and -182.9 ps of hold at worst, -170.5 ps at u_fill/k_limit_q[28]. The whole difference on that path is in the clock that captures it:
+
+::
+
+                                           3 rounds   30 rounds
+    wire13863 -> clkbuf_regs_0_clk (ps)      51.4       201.2
+    u_fill/k_limit_q[28]/CLK arrival         368.3      549.9
+    u_bank3/clk arrival                      151.7      165.9
+
+The net from the buffer after the root delay chain to the register tree's root buffer is rerouted around congested cells in those rounds, and every top register then sits 150 ps behind the banks. The fix to try next is to keep the clock trunk out of the overflow rounds, by routing the trunk nets first on fixed guides or giving them a layer range of their own, and to place the register tree's root beside the root delay chain.

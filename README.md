@@ -17,7 +17,7 @@ Status
 Neither level is signed off. This is the closure pass, which takes the misses of the first whole sign-off runs (commit 1b3367d) by cause; [runs/closure.rst](runs/closure.rst) records it. Figures below come from commit e76435d, whose bank is the one built by the flow and ECO edits of 205cbbd, and from the runs named in the last column, unless a row names 1b3367d.
 
 * **attn_bank: SIGNOFF OPEN** (`signoff run --record` at e76435d, the bank with its ECO). 26 checks pass, electrical, LVS, DRC, both proofs and the clocks among them. Two rows stay open in [signoff/pending](signoff/pending): hold misses of 0.21 ps at worst at three accumulator register-file inputs at FF, and static IR drop of 0.85% against 0.5%.
-* **attn_top: no sign-off run of this pass.** The top was rebuilt against the ECO'd bank's views and routes globally with no overflow, but global-route parasitics read -625 ps of setup (u_merge operands) and -178 ps of hold (u_fill limit registers) where the tree's estimate read +5.2 ps and +7.8 ps. A global route of three rounds on the same tree database reads +123.5 ps and -3.1 ps on those endpoints, before and after the stage's repair and placement, so the gap most likely comes from detours in the flow's 30 rounds of overflow removal; it was not traced further, and the stage's hold repair was stopped at -155 ps. Its last whole run is still that of 1b3367d (SIGNOFF FAIL), and its rows in signoff/pending keep their first-pass figures with the fix made since.
+* **attn_top: no sign-off run of this pass.** The top was rebuilt against the ECO'd bank's views and routes globally with no overflow, but global-route parasitics read -625 ps of setup (u_merge operands) and -178 ps of hold (u_fill limit registers) where the tree's estimate read +5.2 ps and +7.8 ps. The gap comes from the first route's 30 rounds of overflow removal, which reroute the net into the register tree's root buffer around congested cells (51 ps with three rounds, 201 ps with thirty), so every top register sits 150 ps behind the banks. The stage's hold repair was stopped at -155 ps, and keeping the clock trunk out of those rounds is the next fix. Its last whole run is still that of 1b3367d (SIGNOFF FAIL), and its rows in signoff/pending keep their first-pass figures with the fix made since.
 
 The fixes of this pass:
 
