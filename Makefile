@@ -44,7 +44,7 @@ early: ci-flow flow-bank-early-views flow-top-synth
 # SIGN-OFF
 # Both levels from the sources to GDS, then signoff at each level and the project's own checks. Every step runs
 # even after a failure, and the target fails at the end if any did.
-signoff: flow-top-final
+signoff: flow-top-eco
 	status=0; \
 	$(SIGNOFF) run signoff/attn_bank.toml --record || status=1; \
 	$(SIGNOFF) run signoff/attn_top.toml --record || status=1; \
@@ -63,7 +63,7 @@ own-checks: reset-sim reset-sim-gate scan-sim-bank scan-sim-top scan-capture-top
 # common constraints in place of the line that sources them.
 VIEWS_OUT ?= build/views
 
-views: flow-top-final
+views: flow-top-eco
 	for level in attn_bank attn_top; do \
 	  for corner in SS TT FF; do \
 	    test -f build/signoff/$$level/parasitics/$$corner.spef \
@@ -76,8 +76,8 @@ views: flow-top-final
 	cp $(BANK_DONE)/6_final.v $(VIEWS_OUT)/attn_bank/attn_bank.v
 	cp $(BANK_VIEWS)/attn_bank.lef $(BANK_VIEWS)/attn_bank_slow.lib $(BANK_VIEWS)/attn_bank_typical.lib \
 	  $(BANK_VIEWS)/attn_bank_fast.lib $(VIEWS_OUT)/attn_bank/
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS_OUT)/attn_top/attn_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(VIEWS_OUT)/attn_top/attn_top.v
+	cp $(TOP_DONE)/6_final.gds $(VIEWS_OUT)/attn_top/attn_top.gds
+	cp $(TOP_DONE)/6_final.v $(VIEWS_OUT)/attn_top/attn_top.v
 	for level in attn_bank attn_top; do \
 	  for corner in SS TT FF; do \
 	    cp build/signoff/$$level/parasitics/$$corner.spef $(VIEWS_OUT)/$$level/$$level.$$corner.spef; \

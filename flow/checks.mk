@@ -2,8 +2,8 @@
 # Each session times one view in one mode at one corner. The flat view joins the top netlist with the four banks
 # and their own parasitics. The two level views give the figures each level has alone, for comparison.
 FLAT_OUT     ?= $(ATTN_ROOT)/build/flat
-TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
-TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+TOP_NETLIST  ?= $(TOP_DONE)/6_final.v
+TOP_SPEF     ?= $(TOP_DONE)/6_final.spef
 BANK_NETLIST ?= $(BANK_DONE)/6_final.v
 BANK_SPEF    ?= $(BANK_DONE)/6_final.spef
 FLAT_CLOCKS  ?= propagated
@@ -33,7 +33,7 @@ flat-session.%:
 	  sta -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT_OUT)/$(subst .,_,$*).log 2>&1
 
 # LAYOUT
-TOP_FINAL_ODB  ?= $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_ODB  ?= $(TOP_DONE)/6_final.odb
 BANK_FINAL_ODB ?= $(BANK_DONE)/6_final.odb
 
 check-layout:

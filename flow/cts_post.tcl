@@ -502,6 +502,56 @@ if {[llength $::attn_block_clock_pins]} {
     [expr {[dict get [lindex [::clock_arrival::measure clk] 2] slow] * 1e12}]]
 }
 
+# CLOCK ALIGNMENT
+# Shift times clk and hclk together from one tester clock. hclk's tree (64 registers, from a south pin) came out
+# about 310 ps ahead of clk's registers (slow, placement parasitics), so every path from hclk to clk needed that
+# much hold delay in shift: sign-off read -108 ps at 16 endpoints, and a hold repair with that relation in the
+# flow's SDC went to about 2,000 buffers. In func the two clocks are asynchronous and the AHB port budgets count
+# from hclk's own mean, so a later hclk costs nothing there. For each LATE:REFERENCE pair in CTS_ALIGN_CLOCKS,
+# delay buffers go in series between LATE's port net and its loads, beside its first buffer in the spine (its
+# pin is under a bank), until LATE's registers' mean comes within 15 ps of REFERENCE's.
+if {[info exists ::env(CTS_ALIGN_CLOCKS)] && [llength $::env(CTS_ALIGN_CLOCKS)]} {
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  foreach pair $::env(CTS_ALIGN_CLOCKS) {
+    lassign [split $pair :] late reference
+    set port_net [[$block findBTerm $late] getNet]
+    set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $loads]} { utl::error FLW 975 "The $late port's net has no load to align." }
+    lassign [[[lindex $loads 0] getInst] getLocation] lx ly
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set wanted [expr {[dict get [lindex [::clock_arrival::measure $reference] 2] slow] * 1e12}]
+    set mean [expr {[dict get [lindex [::clock_arrival::measure $late] 2] slow] * 1e12}]
+    set before $mean
+    set step 0
+    while {$mean < $wanted - 15 && $step < 24} {
+      set delay [odb::dbInst_create $block $delay_master clkbuf_align_${late}_$step]
+      set link [odb::dbNet_create $block clknet_align_${late}_$step]
+      $link setSigType CLOCK
+      foreach load $loads {
+        $load disconnect
+        $load connect $link
+      }
+      [$delay findITerm A] connect $port_net
+      [$delay findITerm Y] connect $link
+      set y [expr {min(max($ly + ($step % 6 + 1) * [$delay_master getHeight], [$core yMin]), [$core yMax] - [$delay_master getHeight])}]
+      set x [expr {min(max($lx + ($step / 6) * 2 * [$delay_master getWidth], [$core xMin]), [$core xMax] - [$delay_master getWidth])}]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set loads [list [$delay findITerm A]]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set mean [expr {[dict get [lindex [::clock_arrival::measure $late] 2] slow] * 1e12}]
+      incr step
+    }
+    utl::info FLW 976 [format "Clock %s aligned to %s: %d delay buffers, registers' mean %.1f ps from %.1f ps against %.1f ps." \
+      $late $reference $step $mean $before $wanted]
+  }
+  detailed_placement
+}
+
 # TRUNK RULE
 # The trunk (every clock net above the leaves) is routed at twice the spacing, which halves its coupling. Every
 # routing layer of the kit allows rectangles only, so a wider wire could not turn, and the width stays default.

@@ -7,6 +7,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(ODB)
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
+# A level's own routing layers and capacities (the top's: flow/attn_top/route_layers.tcl).
+if {[info exists ::env(ECO_ROUTE_TCL)]} { source $::env(ECO_ROUTE_TCL) }
 set block [ord::get_db_block]
 set cores $::env(NUM_CORES)
 set_thread_count $cores
@@ -126,6 +128,7 @@ foreach net [$block getNets] {
   incr rerouted
 }
 utl::info FLW 982 "ECO: $rerouted nets routed again."
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -25,13 +25,15 @@ BANK_EARLY_VIEWS = $(FLOW_BUILD)/attn_bank/abstract_placed
 TOP_RESULTS  = $(FLOW_BUILD)/attn_top/results/asap7/attn_top/base
 TOP_VARS     = $(FLOW_BUILD)/attn_top/objects/asap7/attn_top/base/vars.tcl
 TOP_PLACED   = $(TOP_RESULTS)/3_6_place_repair_timing.odb
-TOP_FINAL    = $(TOP_RESULTS)/6_final.odb
+TOP_ECO      = $(FLOW_BUILD)/attn_top/results/asap7/attn_top/eco
+TOP_DONE     = $(TOP_ECO)
+TOP_FINAL    = $(TOP_DONE)/6_final.odb
 
 # $(call openroad,environment,script)
 openroad = cd $(ATTN_ROOT) && $(1) openroad -no_init -exit flow/$(2)
 
 .PHONY: flow-bank-synth flow-bank-floorplan flow-bank-gp flow-bank-place flow-bank-cts flow-bank-route \
-        flow-bank-final flow-bank-eco flow-bank-early-views flow-bank-abstract flow-top-synth flow-top-place flow-top-cts flow-top-route flow-top-final \
+        flow-bank-final flow-bank-eco flow-bank-early-views flow-bank-abstract flow-top-synth flow-top-place flow-top-cts flow-top-route flow-top-final flow-top-eco \
         ci-flow flow-check power-sources-check clock-check flow-images flow-clean
 
 # BANK
@@ -105,6 +107,23 @@ flow-top-route: flow-top-cts
 flow-top-final: flow-top-route
 	$(ORFS_TOP) do-finish do-gds vars
 
+# The top's misses found by sign-off on its routed database (flow/attn_top/eco.txt) are fixed there as in the
+# bank, in the variant eco, whose global routes take the top's routing layers (route_layers.tcl).
+# With no edit listed, the variant is a copy of the routed top.
+flow-top-eco: flow-top-final
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
+	if grep -q '^[[:space:]]*[^#[:space:]]' flow/attn_top/eco.txt; then \
+	  $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/6_final.odb \
+	    ECO_FIXES=flow/attn_top/eco.txt ECO_ROUTE_TCL=flow/attn_top/route_layers.tcl OUT_ODB=$(TOP_ECO)/6_1_fill.odb,eco.tcl) \
+	  && cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc && cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc \
+	  && $(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds; \
+	else \
+	  for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def; do \
+	    cp $(TOP_RESULTS)/$$file $(TOP_ECO)/ || exit 1; \
+	  done; \
+	fi
+
 # CHECKS
 # CI takes the bank through global placement, reads that database with each mode's SDC, and holds it to the
 # floorplan and scan targets.
@@ -130,7 +149,7 @@ clock-check:
 	status=0; \
 	for level in attn_bank attn_top; do \
 	  for corner in typical slow fast; do \
-	    results=$(FLOW_BUILD)/$$level/results/asap7/$$level/$$( [ $$level = attn_bank ] && echo eco || echo base); \
+	    results=$(FLOW_BUILD)/$$level/results/asap7/$$level/eco; \
 	    $(call openroad,CLOCK_CORNER=$$corner SLEW_LIMIT_PS=60 VARS=$(FLOW_BUILD)/$$level/objects/asap7/$$level/base/vars.tcl \
 	      ODB=$$results/6_final.odb SPEF=$$results/6_final.spef SDC=constraints/$${level}_func.sdc,clock_report.tcl) \
 	      > $(FLOW_BUILD)/$$level/clock_$$corner.txt 2>&1 || status=1; \

@@ -1,8 +1,8 @@
 GATE_OUT       ?= $(ATTN_ROOT)/build/gate
 BANK_NETLIST   ?= $(BANK_DONE)/6_final.v
-TOP_NETLIST    ?= $(TOP_RESULTS)/6_final.v
+TOP_NETLIST    ?= $(TOP_DONE)/6_final.v
 BANK_FINAL_ODB ?= $(BANK_DONE)/6_final.odb
-TOP_FINAL_ODB  ?= $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_ODB  ?= $(TOP_DONE)/6_final.odb
 SCAN_ORDER     ?= $(ATTN_ROOT)/doc/scan_order.csv
 
 STDCELL_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -8,8 +8,8 @@ views = "build/flow/attn_bank/abstract"
 
 [files]
 synth = "build/flow/attn_top/results/asap7/attn_top/base/1_2_yosys.v"
-odb = "build/flow/attn_top/results/asap7/attn_top/base/6_final.odb"
-gds = "build/flow/attn_top/results/asap7/attn_top/base/6_final.gds"
+odb = "build/flow/attn_top/results/asap7/attn_top/eco/6_final.odb"
+gds = "build/flow/attn_top/results/asap7/attn_top/eco/6_final.gds"
 
 # MODES
 [[mode]]

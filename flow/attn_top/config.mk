@@ -84,6 +84,8 @@ export CTS_BLOCKS      = attn_bank
 export CTS_TRUNK_STEP  = 30
 # Leaf nets whose loads span more than this (um, half perimeter) are split.
 export CTS_LEAF_SPAN   = 40
+# hclk's registers are brought to clk's mean, since shift times the two together (see cts_post.tcl).
+export CTS_ALIGN_CLOCKS = hclk:clk
 # The trunk goes without the double-spacing rule (see cts_post.tcl).
 export CTS_TRUNK_NDR   = 0
 export ATTN_SDC        = $(ATTN_ROOT)/constraints/attn_top_flow.sdc
@@ -96,8 +98,8 @@ export SETUP_SLACK_MARGIN = 5
 
 # ROUTING AND REPORTS
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_top/global_route.tcl
-# About 40 south test and scan nets read no vertical room over the lower banks in global route, although M7 there
-# is free between the straps; global route may end congested, and the detailed router takes them.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_top/global_route_post.tcl
+# Global route may end congested; the detailed router then takes the rest.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/attn_top/final_report.tcl
 export SKIP_REPORT_METRICS = 1
