@@ -97,3 +97,13 @@ The plan was reviewed against the specification before design work started. Each
      - high
      - Every clock net from a port to the first branching buffer is cut by repeaters at 30 um or less where rows allow, with the other branches padded to their old balance, and leaf nets are split at 40 um of span at the level above the leaf buffer (flow/cts_post.tcl).
      - Hold and setup at global route against the tree's estimate, clock report at typical (make clock-check), sign-off clocks and slack rows (runs/closure.rst)
+   * - 18
+     - The top's south pins (AHB, TAP, scan and test) must cross a lower bank to reach the spine, and M7 is the only layer free over a bank. With M7 as the top routing layer, the global router read M7 at 1,597,836 resources against 2,210,927 with M8 above it, and no guide crossed a bank on M7: the south nets went along the die's bottom edge and up the channel and the die's sides on M3, up to 746 um, and sign-off read 166 slew misses up to 2.0 ns on them. The same cause had made the denser M7 power straps overflow global route.
+     - high
+     - The top's global routes get M8 at zero capacity, so that M7 keeps all its tracks and no guide is on M8; the detailed router keeps to M2-M7 (flow/attn_top/route_layers.tcl, global_route_post.tcl, used by the flow and the ECO).
+     - Global route with the south nets alone (77 nets: 18 overflow rounds and 7 units of M7 demand before, one round and 9,859 units after), the top's global route (6 minutes and 16 rounds in place of 42 minutes and 30), sign-off's electrical check (runs/closure.rst)
+   * - 19
+     - Shift times clk and hclk from one tester clock, and hclk's tree (64 registers behind a south pin) reached its registers about 310 ps before clk's. Every path from hclk to clk then needed that much hold delay in shift (sign-off -108 ps at 16 endpoints), and the flow, which timed func only, had repaired none of it.
+     - medium
+     - hclk's registers are brought to clk's mean by delay buffers ahead of hclk's tree (CTS_ALIGN_CLOCKS, flow/cts_post.tcl); the flow's SDC keeps the hold relation between the two clocks so that repair fixes what remains. In func the clocks stay asynchronous and the AHB budgets count from hclk's own mean.
+     - hclk registers' mean 519 ps against clk's 525 ps after the tree (slow, placement parasitics), sign-off's shift-mode hold (runs/closure.rst)

@@ -1,10 +1,44 @@
 source $::env(VARS)
 
 # SESSION
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+# With ECO_SDC and either ECO_SPEF (the routed database's extraction) or ECO_EXTRACT = 1 (the database is
+# extracted here, with the platform's rules, as the flow's final report does), the session times the slow and the
+# fast corner on those parasitics, as sign-off does, for the repair edits below; without them it reads the slow
+# corner only. ECO_PREFIX names the new cells and nets (default eco), so that a later round's names stay apart.
+set timed [expr {[info exists ::env(ECO_SDC)] && ([info exists ::env(ECO_SPEF)] || [info exists ::env(ECO_EXTRACT)])}]
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
+if {$timed} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+  foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+} else {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 read_db $::env(ODB)
+if {$timed} {
+  # The parasitics come first and the tree counts as built, so that the SDC's port budgets count from the
+  # registers' mean arrival on the extracted clock tree, as in sign-off.
+  if {[info exists ::env(ECO_SPEF)]} {
+    set spef $::env(ECO_SPEF)
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(OUT_ODB)]_input.spef
+    write_spef $spef
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set ::clock_tree_built 1
+  set here [pwd]
+  cd $::env(ATTN_ROOT)
+  read_sdc $::env(ECO_SDC)
+  cd $here
+  set_propagated_clock [all_clocks]
+  utl::info FLW 990 [format "ECO: before the edits, setup %.1f ps, hold %.1f ps." \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 # A level's own routing layers and capacities (the top's: flow/attn_top/route_layers.tcl).
@@ -17,10 +51,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # FIX LIST
 # Each line is one edit, found in a sign-off report of the routed block:
 #   hold PIN COUNT       COUNT BUFx2 in front of a load pin, about 12 ps each at the fast corner
-#   split CELL PIN...    one buffer of that cell in front of those loads of a net, to cut its load
+#   split CELL PIN... [at X Y]  one buffer of that cell in front of those loads of a net, to cut its load,
+#                        placed at X Y in um if given
 #   move INSTANCE X Y    an instance moved to X Y in um, then legalized
 #   fanout LIMIT CELL    every signal net with more loads than LIMIT: its farther half of loads behind one
 #                        buffer of that cell, placed at their centre
+#   tap NET CELL PIN...  those clock pins taken off their clock net and hung on one buffer of that cell, fed from
+#                        the clock net NET and placed at the pins' centre (to move their clock arrival)
+#   size INSTANCE CELL   an instance swapped to another cell of the same footprint family
+#   repair design        repair_design on the extracted parasitics (slew, capacitance and fanout)
+#   repair setup MARGIN  repair_timing -setup with that margin (ps), on the extracted parasitics
+#   repair hold MARGIN   repair_timing -hold with that margin (ps), setup held at zero margin
+#                        (the repair edits need ECO_SPEF and ECO_SDC; every cell that they add or resize is
+#                        legalized with the other edits)
 set file [open $::env(ECO_FIXES)]
 set lines [split [read $file] \n]
 close $file
@@ -38,22 +81,86 @@ foreach line $lines {
       for {set step 0} {$step < $count} {incr step} {
         set pin [sta::find_pin $pin_name]
         if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 980 "No pin $pin_name." }
-        set buffer [insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_$index \
-          -net_name eco_${index}_net]
+        set buffer [insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${prefix}_$index \
+          -net_name ${prefix}_${index}_net]
         lappend added [[sta::sta_to_db_inst $buffer] getName]
         incr index
       }
     }
+    tap {
+      set source [$block findNet [lindex $fields 1]]
+      if {$source eq "NULL"} { utl::error FLW 988 "No net [lindex $fields 1]." }
+      set master [[ord::get_db] findMaster [lindex $fields 2]]
+      set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+      set tap_net [odb::dbNet_create $block ${prefix}_${index}_net]
+      $tap_net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $tap_net
+      set sx 0
+      set sy 0
+      foreach pin_name [lrange $fields 3 end] {
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 980 "No pin $pin_name." }
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        $iterm disconnect
+        $iterm connect $tap_net
+        lassign [$inst getLocation] lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+      }
+      set count [expr {[llength $fields] - 3}]
+      $buffer setLocation [expr {round($sx / $count)}] [expr {round($sy / $count)}]
+      $buffer setPlacementStatus PLACED
+      lappend added [$buffer getName]
+      incr index
+    }
+    repair {
+      if {!$timed} { utl::error FLW 991 "ECO: '$line' needs ECO_SPEF and ECO_SDC." }
+      set masters [dict create]
+      foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+      switch [lindex $fields 1] {
+        design { repair_design }
+        setup { repair_timing -setup -setup_margin [lindex $fields 2] -verbose }
+        hold { repair_timing -hold -hold_margin [lindex $fields 2] -setup_margin 0 -verbose }
+        default { utl::error FLW 985 "Unknown ECO edit: $line" }
+      }
+      set changed 0
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+          lappend added $name
+          incr changed
+        }
+      }
+      utl::info FLW 992 "ECO: '$line' added or resized $changed cells."
+    }
+    size {
+      lassign $fields kind name cell
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { utl::error FLW 984 "No instance $name." }
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} { utl::error FLW 989 "No cell $cell." }
+      $inst swapMaster $master
+      lappend added $name
+    }
     split {
       set pins {}
-      foreach pin_name [lrange $fields 2 end] {
+      set at [lsearch -exact $fields at]
+      set pin_fields [expr {$at < 0 ? [lrange $fields 2 end] : [lrange $fields 2 [expr {$at - 1}]]}]
+      foreach pin_name $pin_fields {
         set pin [sta::find_pin $pin_name]
         if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 980 "No pin $pin_name." }
         lappend pins $pin
       }
-      set buffer [insert_buffer -load_pins $pins -buffer_cell [lindex $fields 1] -buffer_name eco_$index \
-        -net_name eco_${index}_net]
-      lappend added [[sta::sta_to_db_inst $buffer] getName]
+      set buffer [insert_buffer -load_pins $pins -buffer_cell [lindex $fields 1] -buffer_name ${prefix}_$index \
+        -net_name ${prefix}_${index}_net]
+      set inst [sta::sta_to_db_inst $buffer]
+      if {$at >= 0} {
+        set dbu [$block getDbUnitsPerMicron]
+        $inst setLocation [expr {round([lindex $fields $at+1] * $dbu)}] [expr {round([lindex $fields $at+2] * $dbu)}]
+      }
+      lappend added [$inst getName]
       incr index
     }
     move {
@@ -91,7 +198,7 @@ foreach line $lines {
           set sx [expr {$sx + $lx}]
           set sy [expr {$sy + $ly}]
         }
-        set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name eco_$index -net_name eco_${index}_net]
+        set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net]
         set inst [sta::sta_to_db_inst $buffer]
         set name [$inst getName]
         $inst setLocation [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]
@@ -106,13 +213,20 @@ foreach line $lines {
 
 # PLACEMENT
 # Only the new buffers and the moved cells move: every other cell is held in place while they are legalized.
+# Only the cells held here are released afterwards: macros and blocks keep their own FIRM status (released, the
+# top's banks failed the placement check's padding).
+set moving [dict create]
+foreach name $added { dict set moving $name 1 }
+set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getName] ni $added && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus FIRM }
+  if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $added && [$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
-}
+# A level may give the legalizer a reach of its own (ECO_PLACE_ARGS, the top's placement reach).
+if {[info exists ::env(ECO_PLACE_ARGS)]} { detailed_placement {*}$::env(ECO_PLACE_ARGS) } else { detailed_placement }
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_connect
 
 # ROUTING
@@ -132,5 +246,5 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
-utl::info FLW 981 "ECO: [llength $added] cells added or moved: $added"
+utl::info FLW 981 "ECO: [llength $added] cells added, resized or moved: [lrange $added 0 19][expr {[llength $added] > 20 ? " and more" : ""}]"
 write_db $::env(OUT_ODB)

@@ -261,3 +261,59 @@ What limits each open row:
 The crossing failure came from the func bound of e76435d, which made scan_in asynchronous; sign-off's crossing check asks a scheme for it. The entry added (static, with its reason) passes ``signoff run --only crossings``.
 
 A second run at b8246df, with the rows removed and the entry added, gave SIGNOFF OPEN: 24 checks pass, crossings, LVS and DRC among them, and slack, electrical, clocks, IR and levels stay open with the figures above.
+
+Third top build: M7 whole, hclk aligned, ECO on the routed top
+--------------------------------------------------------------
+
+The second run's open rows were read back to their causes before anything was rebuilt.
+
+*South nets.* test_mode, whose pin is at 271.9 um on the south edge, reached its first buffer in the spine (256.0, 170.4 um) by 746 um of wire: along the die's bottom edge on M6, up the channel and over the spine on M5, then down the die's east side and across on M2 and M3 (15.6 kOhm, 122 fF in sign-off's extraction; 2.0 ns of slew). The global route had sent it that way: of the 160 south nets only 6 had an M7 run over 100 um, and no guide crossed a lower bank on M7. With M7 as the top routing layer the global router reads M7 at 1,597,836 resources, against 2,210,927 when M8 lies above it. A session on the routed top with only the 77 south AHB, TAP, test and scan nets left to route showed the cause alone:
+
+=================================== ============== =====================
+77 south nets alone                 M2-M7          M2-M8, M8 at zero
+=================================== ============== =====================
+Overflow rounds                     18             1
+M7 demand                           7              9,859
+test_mode                           round the bank up M7 over the bank
+=================================== ============== =====================
+
+The top's global routes now get M8 at zero capacity and give the detailed router M2-M7 back (design review row 18). The same trim applies to the bank, whose top layer M6 reads 440,770 resources against about 570,000 from its pitch; the bank was not rebuilt in this pass.
+
+*Shift hold across hclk and clk.* hclk's registers sat 310 ps ahead of clk's at the tree (214 ps against 525 ps, slow, placement parasitics). A run that only put shift's hold relation into the flow's SDC (flow13, from the second run's tree) started hold repair at -20 ns of TNS and had passed 2,000 buffers when it was stopped. The tree now delays hclk instead: 12 BUFx2 ahead of hclk's first buffer bring its registers' mean to 519 ps (design review row 19), and the flow's SDC keeps the relation for what remains.
+
+Flow run (flow14, from the second run's placement, at 99941a7):
+
+=================================== ====================== ======================
+Stage                               second run (353f4ff)   this run (99941a7)
+=================================== ====================== ======================
+Global route                        42 min, 30 rounds      6.9 min, 16 rounds
+Overflow after global route         0                      0
+M7 usage after global route         1.55%                  2.96%
+Hold buffers in the global-route    61, hold left at       1,195, hold met with
+stage's repair                      -15.9 ps               8 ps of margin
+Setup after that repair             +3.6 ps               +3.9 ps (5 ps margin)
+Detailed route                      8 rounds to 0          16 rounds to 0, 26 min
+Hold buffers (cells named hold*)    9,538                  9,683
+Logic cells (no fill, tap, decap)   45,963                 46,035
+=================================== ====================== ======================
+
+Its sign-off run (the routed top as the eco variant with no edit) gave SIGNOFF OPEN with 24 checks passing:
+
+* electrical: 140 slew misses at SS (up to 0.68 ns, at repair buffers and the prefix SRAMs' input gates) and two capacitance misses at u_broadcast, where the second run had 166 up to 2.0 ns;
+* slack: setup -8.9 ps at one endpoint; hold -18.1 ps at FF at 486 endpoints in func (fill and dispatch skid registers), -21.6 ps at SS in shift at the core reset synchronizer, and -35.0 ps at FF in shift;
+* clocks: port skew 124 ps at the 32 RTL lockup latches, and one clock pin at 63.0 ps of slew at TT (u_merge/valid_q[0], 40 um from the rest of its leaf);
+* IR unchanged (3.22% and 3.17%), and levels.
+
+Our clock report on this routed top reads the clk registers at 498.0 to 607.6 ps at slow (mean 549.4, skew 109.5 ps, against 177.6 ps in the second run). The gated registers (mean 507.4 ps) still run ahead of the ungated ones (mean 561.9 ps): the fill and dispatch skid registers behind their clock gates are the launch side of the func hold misses. hclk's registers sit at 482.5 to 537.9 ps, and the banks' clock pins at 240.7 to 323.3 ps.
+
+ECO, first round. flow/attn_top/eco.txt, applied by make flow-top-eco to the routed top. The ECO session reads the flow's extraction of the routed database at both corners and sets the tree as built before it reads the SDC, so that the port budgets count from the extracted clock: it then read setup -8.9 ps and hold -18.1 ps, sign-off's figures. (A first attempt read the SDC before the parasitics, saw -352 ps and -489 ps, and stopped at the repairer's buffer limit without writing a database.) The edits:
+
+* six clock taps: each group of lockup latches hung on a BUFx6f fed from a level-4 net of the register tree near it, about 490 ps at slow;
+* u_merge/valid_q[0] on a leaf buffer of its own;
+* two hold buffers at the core reset synchronizer;
+* repair_design (103 slew violations: 51 buffers, 33 cells resized), setup repair (2 endpoints), hold repair at 5 ps of margin in func (796 endpoints, 1,417 buffers);
+* every signal net routed again: 16,649, 2,391, 1,666 and on to 0 violations in 17 rounds, 23 minutes.
+
+The round's sign-off passed the clocks check whole (port skew and clock-pin slew) and setup in every mode and corner. It failed placement, because the ECO had released the banks and SRAMs from FIRM to PLACED after legalizing, and the placement check then applied padding to them; flow/eco.tcl now releases only the cells it held, and the round's databases were given the eight FIRM statuses back (placement check clean). Still open: 62 slew misses at SS (up to 0.48 ns, mostly on the round's own repeaters, whose parasitics the repair could only estimate), one capacitance miss (95 fF), the clock input of bank 3's buffer at 0.36 ns (a 200 um relay wire), hold -31.0 ps at FF at 11 scan links in u_regs in func, and -54.3 ps at FF at 23 endpoints in shift (u_ahb to u_regs).
+
+ECO, second round. flow/attn_top/eco_2.txt, on the first round's database, extracted again in the session and timed with shift's constraints, which hold clk and hclk together and the scan links active: a BUFx12 half-way along bank 3's relay wire, repair_design (57 violations: 6 buffers, 5 resized) and hold repair at 5 ps (107 endpoints, 272 buffers), then every net routed again.

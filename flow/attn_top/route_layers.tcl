@@ -5,10 +5,11 @@
 # spine. With M7 as the top routing layer, the global router reads M7 at 1,597,836 resources against 2,210,927
 # with M8 above it, and no guide crossed a lower bank on M7: the south nets went round along the die's bottom
 # edge and up the channel and the die's sides on M3, up to 746 um long, which gave the 166 slew misses of the
-# top's sign-off (up to 2.0 ns) and the 30 overflow rounds of its global route. The router is given M8 with no
-# capacity, so that M7 keeps its tracks and no guide is on M8 (the detailed router is given M2-M7 again after
-# global route: global_route_post.tcl, and eco.tcl). With the 77 south nets alone, M7 then carried them over
-# the banks with no overflow round, where it had carried none after 18 rounds.
+# top's sign-off (up to 2.0 ns), and its global route took 42 minutes and 30 overflow rounds (6 minutes and 16
+# rounds with M7 whole). The router is given M8 with no capacity, so that M7 keeps its tracks and no guide is on
+# M8 (the detailed router is given M2-M7 again after global route: global_route_post.tcl, and eco.tcl). With
+# the 77 south nets alone, M7 then carried them over the banks after one overflow round, where it had carried
+# none after 18 rounds.
 set_routing_layers -signal M2-M8
 set_global_routing_layer_adjustment M8 1.0
 
