@@ -1,11 +1,11 @@
 source $::env(VARS)
 
 # SESSION
-# With ECO_SDC and either ECO_SPEF (the routed database's extraction) or ECO_EXTRACT = 1 (the database is
-# extracted here, with the platform's rules, as the flow's final report does), the session times the slow and the
-# fast corner on those parasitics, as sign-off does, for the repair edits below; without them it reads the slow
-# corner only. ECO_PREFIX names the new cells and nets (default eco), so that a later round's names stay apart.
-set timed [expr {[info exists ::env(ECO_SDC)] && ([info exists ::env(ECO_SPEF)] || [info exists ::env(ECO_EXTRACT)])}]
+# With ECO_SDC, the session times the slow and the fast corner, as sign-off does, for the repair edits below, on
+# ECO_SPEF (the routed database's extraction) or, with ECO_SPEF unset or empty, on an extraction made here with the
+# platform's rules, as the flow's final report makes it; without ECO_SDC it reads the slow corner only. ECO_PREFIX
+# names the new cells and nets (default eco), so that a later round's names stay apart.
+set timed [expr {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""}]
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 if {$timed} {
   define_corners slow fast
@@ -20,7 +20,7 @@ read_db $::env(ODB)
 if {$timed} {
   # The parasitics come first and the tree counts as built, so that the SDC's port budgets count from the
   # registers' mean arrival on the extracted clock tree, as in sign-off.
-  if {[info exists ::env(ECO_SPEF)]} {
+  if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     set spef $::env(ECO_SPEF)
   } else {
     define_process_corner -ext_model_index 0 X
@@ -59,7 +59,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 #   tap NET CELL PIN...  those clock pins taken off their clock net and hung on one buffer of that cell, fed from
 #                        the clock net NET and placed at the pins' centre (to move their clock arrival)
 #   size INSTANCE CELL   an instance swapped to another cell of the same footprint family
-#   repair design        repair_design on the extracted parasitics (slew, capacitance and fanout)
+#   repair design [MARGIN]  repair_design on the extracted parasitics (slew, capacitance and fanout),
+#                        with that margin in percent if given
 #   repair setup MARGIN  repair_timing -setup with that margin (ps), on the extracted parasitics
 #   repair hold MARGIN   repair_timing -hold with that margin (ps), setup held at zero margin
 #                        (the repair edits need ECO_SPEF and ECO_SDC; every cell that they add or resize is
@@ -120,7 +121,15 @@ foreach line $lines {
       set masters [dict create]
       foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
       switch [lindex $fields 1] {
-        design { repair_design }
+        design {
+          # An optional margin (percent) on slew and capacitance: each full reroute moves the routed slews of
+          # the repaired nets by a few percent either way.
+          if {[llength $fields] > 2} {
+            repair_design -slew_margin [lindex $fields 2] -cap_margin [lindex $fields 2]
+          } else {
+            repair_design
+          }
+        }
         setup { repair_timing -setup -setup_margin [lindex $fields 2] -verbose }
         hold { repair_timing -hold -hold_margin [lindex $fields 2] -setup_margin 0 -verbose }
         default { utl::error FLW 985 "Unknown ECO edit: $line" }

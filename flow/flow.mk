@@ -108,26 +108,33 @@ flow-top-final: flow-top-route
 	$(ORFS_TOP) do-finish do-gds vars
 
 # The top's misses found by sign-off on its routed database are fixed there as in the bank, in the variant eco,
-# whose global routes take the top's routing layers (route_layers.tcl), in two rounds: flow/attn_top/eco.txt on
-# the routed top, timed with func's constraints on the flow's extraction, then flow/attn_top/eco_2.txt on that
-# result, extracted again and timed with shift's (clk and hclk together). A round with no edit listed is skipped;
-# with none at all the variant is a copy of the routed top.
+# whose global routes take the top's routing layers (route_layers.tcl), in rounds: each list of TOP_ECO_ROUNDS
+# (flow/attn_top/) edits the last round's database, timed with its SDC (constraints/) on the flow's extraction in
+# the first round and on a fresh one after. A round with no edit listed is skipped; with none at all the variant
+# is a copy of the routed top.
+TOP_ECO_ROUNDS = eco.txt:attn_top_func.sdc eco_2.txt:attn_top_shift.sdc eco_3.txt:attn_top_flow.sdc
 top_eco = $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ECO_ROUTE_TCL=flow/attn_top/route_layers.tcl \
   ECO_PLACE_ARGS="-max_displacement {3200 640}" $(1),eco.tcl)
 flow-top-eco: flow-top-final
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
-	edits() { grep -q '^[[:space:]]*[^#[:space:]]' $$1; }; \
-	if edits flow/attn_top/eco.txt || edits flow/attn_top/eco_2.txt; then \
-	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/round0.odb \
-	  && if edits flow/attn_top/eco.txt; then \
-	    $(call top_eco,ODB=$(TOP_ECO)/round0.odb ECO_FIXES=flow/attn_top/eco.txt ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	      ECO_SDC=constraints/attn_top_func.sdc OUT_ODB=$(TOP_ECO)/round1.odb); \
-	  else cp $(TOP_ECO)/round0.odb $(TOP_ECO)/round1.odb; fi \
-	  && if edits flow/attn_top/eco_2.txt; then \
-	    $(call top_eco,ODB=$(TOP_ECO)/round1.odb ECO_FIXES=flow/attn_top/eco_2.txt ECO_EXTRACT=1 ECO_PREFIX=eco2 \
-	      ECO_SDC=constraints/attn_top_shift.sdc OUT_ODB=$(TOP_ECO)/6_1_fill.odb); \
-	  else cp $(TOP_ECO)/round1.odb $(TOP_ECO)/6_1_fill.odb; fi \
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/round0.odb
+	round=0; edited=0; \
+	for entry in $(TOP_ECO_ROUNDS); do \
+	  list=flow/attn_top/$${entry%%:*}; sdc=constraints/$${entry##*:}; next=$$((round + 1)); \
+	  if grep -q '^[[:space:]]*[^#[:space:]]' $(ATTN_ROOT)/$$list; then \
+	    spef=; prefix=eco$$next; \
+	    if [ $$round -eq 0 ]; then spef=$(TOP_RESULTS)/6_final.spef; prefix=eco; fi; \
+	    $(call top_eco,ODB=$(TOP_ECO)/round$$round.odb ECO_FIXES=$$list ECO_SDC=$$sdc ECO_SPEF=$$spef ECO_PREFIX=$$prefix \
+	      OUT_ODB=$(TOP_ECO)/round$$next.odb) || exit 1; \
+	    edited=1; \
+	  else \
+	    cp $(TOP_ECO)/round$$round.odb $(TOP_ECO)/round$$next.odb || exit 1; \
+	  fi; \
+	  round=$$next; \
+	done; \
+	if [ $$edited = 1 ]; then \
+	  cp $(TOP_ECO)/round$$round.odb $(TOP_ECO)/6_1_fill.odb \
 	  && cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc && cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc \
 	  && $(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds; \
 	else \

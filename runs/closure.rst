@@ -317,3 +317,14 @@ ECO, first round. flow/attn_top/eco.txt, applied by make flow-top-eco to the rou
 The round's sign-off passed the clocks check whole (port skew and clock-pin slew) and setup in every mode and corner. It failed placement, because the ECO had released the banks and SRAMs from FIRM to PLACED after legalizing, and the placement check then applied padding to them; flow/eco.tcl now releases only the cells it held, and the round's databases were given the eight FIRM statuses back (placement check clean). Still open: 62 slew misses at SS (up to 0.48 ns, mostly on the round's own repeaters, whose parasitics the repair could only estimate), one capacitance miss (95 fF), the clock input of bank 3's buffer at 0.36 ns (a 200 um relay wire), hold -31.0 ps at FF at 11 scan links in u_regs in func, and -54.3 ps at FF at 23 endpoints in shift (u_ahb to u_regs).
 
 ECO, second round. flow/attn_top/eco_2.txt, on the first round's database, extracted again in the session and timed with shift's constraints, which hold clk and hclk together and the scan links active: a BUFx12 half-way along bank 3's relay wire, repair_design (57 violations: 6 buffers, 5 resized) and hold repair at 5 ps (107 endpoints, 272 buffers), then every net routed again.
+
+Where the top's drop lies
+-------------------------
+
+Sign-off's current file (ir/VDD.current.csv of the run at 99941a7) shows how the drop analysis feeds a bank. Each bank's current is drawn at the nodes of its VDD M6 straps at the bank's middle (x = 84.615 um for the western banks, 259.425 um for the eastern ones), and from there it takes the nearest M6-to-M7 via on each strap: on the strap at y = 90.633 um of u_bank2, 4.27 mA go up the VDD M7 strap at x = 84.976 um and 1.05 mA run 5 um along M6 to the one at 79.576 um. So each bank's whole current climbs one M7 strap above its middle and spreads over M8 and M9 from there, which is why the layer table above shows M6 and V6 as the largest share and why denser M7 helped only in part. M8 and M9 are at the deck's widest straps with its narrowest gaps, and denser M7 (2.16% on a rebuilt grid) still missed 1.9%, so the top's IR row stays open with its best figure. The bank's own 0.90% comes on top of it.
+
+After the second round our timing session (flow/eco.tcl's set-up on the round's own extraction, which had matched sign-off to 0.1 ps) read setup +4.4 ps at SS and hold +3.7 ps at FF in func, and +4.2 ps of hold at FF in shift, but still about 50 slew misses at SS up to 0.48 ns: most on repeaters that the repairs themselves had added, whose parasitics they could only estimate, and on placement buffers whose routed slew the full reroute had moved over the limit.
+
+ECO, third round. flow/attn_top/eco_3.txt, extracted again and timed with the flow's constraints (func with scan_en free and the hold relation between clk and hclk, so that func's data paths, the scan links and the crossings are all held): repair_design with a 20% margin on slew and capacitance (304 violations at that margin: 133 buffers, 104 cells resized), setup repair (one cell) and hold repair at 5 ps (32 endpoints, 26 buffers). Detailed route took 26 rounds and 35 minutes to 0 violations. Our session on the result: setup +5.6 ps at SS and hold +2.0 ps at FF in func, hold +0.4 ps at FF in shift, and 9 slew misses at SS (up to 0.39 ns, at wire25506/A, a repeater of this round).
+
+The rows: slack leaves signoff/pending on that reading; electrical stays, with the 9 misses. A fourth round was not run.
