@@ -327,4 +327,4 @@ After the second round our timing session (flow/eco.tcl's set-up on the round's 
 
 ECO, third round. flow/attn_top/eco_3.txt, extracted again and timed with the flow's constraints (func with scan_en free and the hold relation between clk and hclk, so that func's data paths, the scan links and the crossings are all held): repair_design with a 20% margin on slew and capacitance (304 violations at that margin: 133 buffers, 104 cells resized), setup repair (one cell) and hold repair at 5 ps (32 endpoints, 26 buffers). Detailed route took 26 rounds and 35 minutes to 0 violations. Our session on the result: setup +5.6 ps at SS and hold +2.0 ps at FF in func, hold +0.4 ps at FF in shift, and 9 slew misses at SS (up to 0.39 ns, at wire25506/A, a repeater of this round).
 
-The rows: slack leaves signoff/pending on that reading; electrical stays, with the 9 misses. A fourth round was not run.
+Sign-off of that round (commit 7ed0dd7 builds it) read the 9 slew misses as our session did, and one hold miss that the session had not shown: -2.1 ps at FF in shift, from rst_n into the core reset synchronizer (u_reset/u_core_sync/meta), which the first round had given two buffers. Our session's worst hold in shift at FF was +0.4 ps elsewhere, so on that port path it reads about 2.5 ps more than sign-off; this is listed as a weakness of our session. Electrical and slack stay in signoff/pending with these figures. A fourth round (one more buffer there and hold repair at 5 ps under shift's constraints) was started and stopped before its route, since its sign-off could not finish inside this pass.
