@@ -141,7 +141,7 @@ M9     vertical   2.0      1.0       6.25          whole die, the bump landing l
 
 Each bank brings its supply out as 21 M6 straps a rail (0.288 um on a 5.4 um pitch, outside the bands), which the top's M7 straps cross. The prefix SRAMs connect through M4 and M5.
 
-The specification's static drop limit of 3% at 1.25 times the peak workload's power is split as 1.9% at the top and 0.5% in the bank (``doc/plan.rst``, Budgets). Neither share is met yet. The bank reads 0.90% on VDD and 0.83% on VSS at 85.1 mW (its sign-off at 353f4ff), and the top 3.22% and 3.17% at the banks' supply pins (its sign-off at f37f9d1). Sign-off's power for the whole unit over the workload's peak window is 392.4 mW (``runs/signoff.csv``), an estimate, because the SRAMs have typical views only (``runs/power_window.rst``).
+The specification's static drop limit of 3% at 1.25 times the peak workload's power is split as 1.9% at the top and 0.5% in the bank (``doc/plan.rst``, Budgets). Neither share is met yet. The bank reads 0.90% on VDD and 0.83% on VSS at 85.1 mW (its sign-off at 353f4ff), and the top 3.22% and 3.17% at the banks' supply pins (its sign-off at 9faab71). Sign-off's power for the whole unit over the workload's peak window is 392.6 mW (``runs/signoff.csv``), an estimate, because the SRAMs have typical views only (``runs/power_window.rst``).
 
 Clocks and port timing
 ----------------------
@@ -159,19 +159,18 @@ The three clocks are asynchronous in func and mbist. In shift, clk and hclk come
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are estimates from ``flow/clock_report.tcl`` on the tree database (4_cts) of the last top run of ``runs/closure.rst``, with placement parasitics, clock wires taken as M5 and ``constraints/attn_top_func.sdc``. The banks' registers are inside their views, so the first row counts the top's registers only. The TT and FF columns give the mean, or the range for the pins.
+The figures below are from ``flow/clock_report.tcl`` on the routed top of the third ECO round (``runs/closure.rst``), with the flow's extraction and ``constraints/attn_top_func.sdc``. They rest on the SRAMs' typical-only views and the banks' views, so they are estimates. The banks' registers are inside their views, so the first row counts the top's registers only. The TT and FF columns give the mean, or the range for the pins.
 
 ========================= ======= ========================= ========== ==========
 Sinks                     Count   SS min / mean / max, ps   TT, ps     FF, ps
 ========================= ======= ========================= ========== ==========
-clk, top registers        5,835   493.2 / 523.1 / 567.2     402.3      333.9
-clk, bank clock pins      4       246.7 to 254.6            187 to 196 151 to 165
-clk, prefix SRAM pins     4       482.4 to 487.1            369 to 373 305 to 308
-hclk, registers           64      202.7 / 208.6 / 223.4     164.2      139.9
-tck, registers            97      180.0 / 185.6 / 216.1     148.5      129.2
+clk, top registers        5,835   493.6 / 553.4 / 623.7     425.6      353.0
+clk, bank clock pins      4       240.4 to 295.7            182 to 233 149 to 202
+hclk, registers           64      483.0 / 496.5 / 536.8     358.8      278.6
+tck, registers            97      183.9 / 221.0 / 251.9     180.1      159.2
 ========================= ======= ========================= ========== ==========
 
-The clk skew of the top's registers is 74.0 ps at SS. That run's global route then rerouted one trunk net around congested cells and put every top register about 150 ps behind the banks (``runs/closure.rst``, Top timing at global route), so these figures will change in the final run.
+The clk skew of the top's registers is 130.1 ps at SS: the clock-gated registers (mean 507.8 ps) run ahead of the ungated ones (567.0 ps), and the lockup latches behind scan_in are hung on taps that put them at the port registers' mean, which sign-off's port-skew check holds to 50 ps. hclk's tree is delayed at its root so that its registers sit near clk's, since shift times the two together. Clock-pin slew is at most 38.8 ps at TT and 51.0 ps at SS.
 
 The bank's clock tree appears in its Liberty views as a minimum and maximum clock tree path on clk (rise values, from ``attn_bank_<corner>.lib`` of the routed bank after its ECO):
 
@@ -253,7 +252,7 @@ Shift follows ``tb/scan/README.rst``:
 
 Capture pulses one clock domain at a time, so that no path between clk and hclk launches and captures on the same edge. scan_en goes to 0 while test_mode stays 1, and the tester gives one pulse on clk with hclk held low, unloads, and then gives one pulse on hclk with clk held low. The clock enables change while the tester clock is low. The chains that hold hclk flops are listed in the hclk row of ``doc/test_pin_map.csv``.
 
-``doc/test_pin_map.csv`` gives each test pin with its mode, chains and chain length, and ``doc/scan_order.csv`` gives each chain's flops in shift order with their clock branch. ``make scan-map`` writes both from the final databases of the two levels. The maps in the repository come from the routed databases of commit f37f9d1 (32 chains of 1,028 to 1,031 flops).
+``doc/test_pin_map.csv`` gives each test pin with its mode, chains and chain length, and ``doc/scan_order.csv`` gives each chain's flops in shift order with their clock branch. ``make scan-map`` writes both from the final databases of the two levels. The maps in the repository come from the routed top of the third ECO round and the bank of 353f4ff (32 chains of 1,028 to 1,031 flops; the ECO rounds left the chains as they were).
 
 MBIST
 ~~~~~
@@ -286,9 +285,8 @@ Open items and estimates
 ------------------------
 
 * The SRAM macros have typical Liberty only, so sign-off derates them by 10% and all timing figures are estimates.
-* The top of the closure pass is routed and its sign-off run at f37f9d1 ended SIGNOFF FAIL (see the rows below).
-* The top's clock trunk is now cut by repeaters at 30 um, which took hold at global route before repair from -178 ps to -90 ps (``runs/closure.rst``, Top clock trunk and leaves).
-* Flat timing and the top's clock report miss (``runs/own_checks.rst``), and ``make signoff`` has not been run from a clean checkout.
+* The top of the closure pass is routed through three ECO rounds, and its sign-off run at 9faab71 ended SIGNOFF OPEN (see the rows below).
+* Flat timing across the banks' boundary misses (setup -25.7 ps, hold -4.8 ps, ``runs/own_checks.rst``), and ``make signoff`` has not been run from a clean checkout.
 * The top's M6 straps run through the bank bands and its router may use them, which leaves 28% of the M6 tracks over a bank to the cluster against the specification's third. Dropping the top's M6 straps over the banks and blocking the bands in the top's route would restore the third, at some cost to the top's IR drop, which is already open.
 * Pin positions are chosen by the flow in each run and are not fixed by script.
 * No abstract or timing model of ``attn_top`` itself is written. A cluster that places the unit as a block needs one, written from the final top as ``flow/write_abstract.tcl`` writes the bank's.
@@ -299,10 +297,8 @@ The rows in ``signoff/pending``:
 Row                   Figure and state
 ===================== =====================================================================================
 attn_bank:ir          0.90% on VDD and 0.83% on VSS against 0.5%, at 85.1 mW (third ECO)
-attn_top:electrical   166 slew misses on the south input nets, whose wire crosses a lower bank, and one
-                      capacitance miss
-attn_top:slack        setup -65.3 ps at 3 endpoints, hold -21.0 ps at FF in func, -107.9 ps in shift
-attn_top:clocks       clk port skew 127 ps at the RTL lockup latches, 3 clock pins up to 135 ps of slew
+attn_top:electrical   9 slew misses at SS up to 0.39 ns, on repeaters of the ECO's own repairs
+attn_top:slack        hold -2.1 ps at FF in shift at one endpoint (rst_n into the core reset synchronizer)
 attn_top:ir           3.22% on VDD and 3.17% on VSS against 1.9%
 attn_top:levels       the bank's own run is open
 ===================== =====================================================================================
@@ -310,25 +306,25 @@ attn_top:levels       the bank's own run is open
 Figures of the final run
 ------------------------
 
-The values below come from the routed databases of commit f37f9d1 (the bank of its third ECO, the top built from the flow of 353f4ff) and their sign-off runs. Neither level is signed off, so they are the latest figures rather than release figures.
+The values below come from the bank of 353f4ff (its third ECO), the top built by the flow of 99941a7 with the three ECO rounds of 7ed0dd7, and their sign-off runs (the top's at 9faab71). Neither level is signed off, so they are the latest figures rather than release figures.
 
 =========================================================== ================================ ===============================
 Figure                                                      Value                            Source
 =========================================================== ================================ ===============================
-clk insertion of the top registers, min / mean / max, SS    497.8 / 553.4 / 675.4 ps          clock_report, slow
-clk insertion of the top registers, mean, TT and FF         425.9 ps and 353.8 ps             clock_report, typical and fast
-clk skew of the top registers, SS                           177.6 ps                          clock_report, slow
-Bank clock-pin arrivals, SS                                 235.4 to 296.2 ps                 clock_report, slow
-hclk insertion, mean, SS                                    424.7 ps (skew 85.9 ps)           clock_report, slow
-tck insertion, mean, SS                                     434.1 ps (skew 111.2 ps)          clock_report, slow
-Worst setup and hold, top                                   setup -65.3 ps, hold -107.9 ps    top sign-off
-                                                            (shift)
+clk insertion of the top registers, min / mean / max, SS    493.6 / 553.4 / 623.7 ps          clock_report, slow
+clk insertion of the top registers, mean, TT and FF         425.6 ps and 353.0 ps             clock_report, typical and fast
+clk skew of the top registers, SS                           130.1 ps                          clock_report, slow
+Bank clock-pin arrivals, SS                                 240.4 to 295.7 ps                 clock_report, slow
+hclk insertion, mean, SS                                    496.5 ps (skew 53.8 ps)           clock_report, slow
+tck insertion, mean, SS                                     221.0 ps (skew 68.1 ps)           clock_report, slow
+Worst setup and hold, top                                   setup met, hold -2.1 ps (shift,   top sign-off
+                                                            FF, one endpoint)
 Static IR drop, top and bank, VDD and VSS                   top 3.22% and 3.17%, bank 0.90%   sign-off of each level
                                                             and 0.83%
-Unit power in the peak window                               392.4 mW (estimate)               top sign-off
+Unit power in the peak window                               392.6 mW (estimate)               top sign-off
 Chain lengths                                               1,028 to 1,031 flops, 32 chains   scan-map
 MBIST cycles on the routed netlist                          5,149 from request to ready       make mbist-gate
-Sign-off verdict, attn_bank and attn_top                    OPEN (IR) and FAIL                sign-off of each level
+Sign-off verdict, attn_bank and attn_top                    OPEN (IR) and OPEN (four rows)    sign-off of each level
 =========================================================== ================================ ===============================
 
 Pin positions are in ``doc/test_pin_map.csv`` for the test pins and in the top's final database for the rest. The M6 tracks left free of the top's wires and straps in each band were not counted on the routed top.

@@ -283,19 +283,19 @@ The top's global routes now get M8 at zero capacity and give the detailed router
 
 Flow run (flow14, from the second run's placement, at 99941a7):
 
-=================================== ====================== ======================
+=================================== ====================== ========================
 Stage                               second run (353f4ff)   this run (99941a7)
-=================================== ====================== ======================
+=================================== ====================== ========================
 Global route                        42 min, 30 rounds      6.9 min, 16 rounds
 Overflow after global route         0                      0
 M7 usage after global route         1.55%                  2.96%
 Hold buffers in the global-route    61, hold left at       1,195, hold met with
 stage's repair                      -15.9 ps               8 ps of margin
-Setup after that repair             +3.6 ps               +3.9 ps (5 ps margin)
+Setup after that repair             +3.6 ps                +3.9 ps (5 ps margin)
 Detailed route                      8 rounds to 0          16 rounds to 0, 26 min
 Hold buffers (cells named hold*)    9,538                  9,683
 Logic cells (no fill, tap, decap)   45,963                 46,035
-=================================== ====================== ======================
+=================================== ====================== ========================
 
 Its sign-off run (the routed top as the eco variant with no edit) gave SIGNOFF OPEN with 24 checks passing:
 
@@ -328,3 +328,5 @@ After the second round our timing session (flow/eco.tcl's set-up on the round's 
 ECO, third round. flow/attn_top/eco_3.txt, extracted again and timed with the flow's constraints (func with scan_en free and the hold relation between clk and hclk, so that func's data paths, the scan links and the crossings are all held): repair_design with a 20% margin on slew and capacitance (304 violations at that margin: 133 buffers, 104 cells resized), setup repair (one cell) and hold repair at 5 ps (32 endpoints, 26 buffers). Detailed route took 26 rounds and 35 minutes to 0 violations. Our session on the result: setup +5.6 ps at SS and hold +2.0 ps at FF in func, hold +0.4 ps at FF in shift, and 9 slew misses at SS (up to 0.39 ns, at wire25506/A, a repeater of this round).
 
 Sign-off of that round (commit 7ed0dd7 builds it) read the 9 slew misses as our session did, and one hold miss that the session had not shown: -2.1 ps at FF in shift, from rst_n into the core reset synchronizer (u_reset/u_core_sync/meta), which the first round had given two buffers. Our session's worst hold in shift at FF was +0.4 ps elsewhere, so on that port path it reads about 2.5 ps more than sign-off; this is listed as a weakness of our session. Electrical and slack stay in signoff/pending with these figures. A fourth round (one more buffer there and hold repair at 5 ps under shift's constraints) was started and stopped before its route, since its sign-off could not finish inside this pass.
+
+The top's record run at 9faab71 (``signoff run --record`` with the rows above) gave SIGNOFF OPEN: 25 checks pass, clocks, placement, routing, LVS and DRC among them, and slack, electrical, IR and levels are open (runs/signoff_attn_top.txt).

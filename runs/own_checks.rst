@@ -61,3 +61,29 @@ flat-timing                         miss   func slow setup -65.9 ps (7), fast ho
 =================================== ====== =================================================================================
 
 The flat session reads the same worst paths as sign-off's top run, so the top's own views of the banks did not hide them. The bank alone has +4.4 ps of hold at fast, and paths that cross its boundary read -14.5 ps flat. The shift misses run from u_ahb to u_regs across hclk and clk, which the flow does not repair, since it times func only, where those clocks are asynchronous.
+
+Top of the third ECO round
+--------------------------
+
+``make scan-map`` and ``make -k own-checks`` on the top built by the flow of 99941a7 with the three ECO rounds of 7ed0dd7 and the bank of 353f4ff (build/flow of those runs).
+
+=================================== ====== =================================================================================
+Check                               Result Figures
+=================================== ====== =================================================================================
+scan-map                            pass   32 chains of 1,028 to 1,031 flops, 32,917 scan flops, doc/ unchanged
+scan-sim-bank (routed bank)         pass   8 chains of 848 to 849
+scan-sim-top (routed top and banks) pass   32 chains, 2,496 shift cycles
+scan-capture-top                    pass   clk pulse: 13,906 of 32,853 clk flops change, no hclk flop; hclk pulse: 33 of 64
+mbist-gate                          pass   5,149 clk cycles from the TAP request to ready
+reset-sim (Icarus, RTL)             pass   13 control outputs known for 600 cycles after release
+reset-sim-gate                      miss   scan_out unknown on 20 of 32 chains (chains that end on a data flop without reset)
+flow-check                          pass   both levels
+check-layout                        pass   SLVT 24.3% bank and 11.8% top (47,942 cells)
+clock-check, bank                   pass   clock-pin slew within 60 ps at every corner
+clock-check, top                    pass   clock-pin slew at most 38.8 ps at TT and 51.0 ps at SS; clk registers 493.6 to
+                                           623.7 ps at slow (skew 130.1 ps)
+flat-timing                         miss   func slow setup -25.7 ps (3), fast hold -4.8 ps (13), all on paths across a
+                                           bank's boundary; the top alone and the bank alone meet both in our sessions
+=================================== ====== =================================================================================
+
+The top alone reads hold +0.4 ps at FF in shift in our session, where its sign-off run reads -2.1 ps at one port endpoint (rst_n into the reset synchronizer), so our sessions read that port path about 2.5 ps more kindly than sign-off: a listed weakness. Flat, the paths that cross a bank's boundary read up to 25.7 ps worse in setup and 4.8 ps in hold than the bank's views give the top, as the views are written at each corner from the bank's own timing with its port margins. Those views' margins were not widened in this pass.
