@@ -122,3 +122,8 @@ The plan was reviewed against the specification before design work started. Each
      - medium
      - The lists are checked against the top that make builds from this commit, which is deterministic at a fixed thread count, and an edit whose cause is not on that top is left out (round 1's taps were redone). Named edits are a last resort; their causes are for the flow's own stages.
      - Lockup latches at 600 to 667 ps against a 617 ps mean on the make-built top before its ECO (runs/closure.rst, The make-built top); sign-off's port skew on the result
+   * - 23
+     - The top's tree stage estimates clock wires as straight M5 and balanced the five clock-gated skid trees (1,341 registers) against the register tree (4,472) within 13 ps. Routed, the register tree's long nets go round the prefix SRAMs in the spine, where M4 is blocked (clknet_trunk_4: 50 um between its pins, 173 um routed), and it arrived 91 ps after the gated trees at SS (89 ps at TT, 86 ps at FF). The gated registers pulled the mean of all clk registers 21 ps below the port registers, which are all ungated, and 199 port registers were more than 50 ps from it; the lockup latches, which open on the falling edge (about 60 ps behind the rising edge at SS), were the latest. The same blindness left an hclk leaf buffer 75 um from its loads and a tck leaf split across an SRAM (176 ps and 142 ps of clock-pin slew at TT).
+     - high
+     - On the top that make builds, ECO round 1 puts four BUFx12 ahead of the gated branch's root and taps the late lockup latches and one late port register from earlier nets, and moves the hclk leaf buffer to its loads; round 3 taps the last group of latches and the tck register. Open at the tree stage: balance the branches on global-route parasitics, which see the detours, and split or move a leaf by its driver's distance as well as its loads' span. The lists are tied to this tree (row 22).
+     - Our clock probe on each round's extraction (port registers against the mean at SS, TT and FF; clock-pin slew at TT) and sign-off's clocks row (runs/closure.rst, The make-built top, second pass)

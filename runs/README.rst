@@ -44,6 +44,7 @@ top, ECO round 1         signoff    +0.0    0         -54.3    0         0      
 top, ECO round 3         signoff    +0.0    0         -2.1     0         0                    47,942 cells closure.rst
 top, ECO round 4         signoff    +0.0    0         +1.0     0         0                    48,231 cells signoff_attn_top.txt
 top, make-built, ECO 3   slack only +3.0    0         -18.9    0         not run              n/a          closure.rst
+top, make-built 2, ECO 2 slack only +8.2    0         -18.5    0         not run              n/a          closure.rst
 ======================== ========== ======= ========= ======== ========= ==================== ============ ======================
 
 * synthesis.rst: cell counts of the first syntheses and the choice of LANES = 4.
@@ -54,7 +55,7 @@ top, make-built, ECO 3   slack only +3.0    0         -18.9    0         not run
 * bank_route.rst: the bank's clock tree, global and detailed route.
 * top_route.rst: the top's clock tree against the banks' views and its routing.
 * flat_timing.rst: both levels timed flat with their own parasitics.
-* closure.rst: this pass, from the first sign-off runs' misses to the bank's ECO, the top's south nets, the top built with M7 whole and hclk aligned, its four ECO rounds, where its drop lies and the clean-checkout run.
+* closure.rst: this pass, from the first sign-off runs' misses to the bank's ECO, the top's south nets, the top built with M7 whole and hclk aligned, its four ECO rounds, where its drop lies, the clean-checkout run and the make-built top's clock edits (second pass).
 * power_window.rst: the workload's peak window that sign-off's power takes.
 * signoff_attn_bank.txt and signoff_attn_top.txt: the verdict lines of each level's whole sign-off run; release_attn_bank.txt: the bank's run under the release bars, from a clean checkout.
 

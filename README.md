@@ -15,10 +15,11 @@ Neither level is signed off. This is the closure pass, which takes the misses of
 * **attn_bank: SIGNOFF OPEN** (`signoff run --record` at 353f4ff, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt), and again from a clean checkout of 30134da with every figure unchanged). 27 checks pass, slack, electrical, LVS, DRC, both proofs and the clocks among them. One row stays open in [signoff/pending](signoff/pending): static IR drop of 0.90% on VDD and 0.83% on VSS against 0.5%.
 * **attn_top: SIGNOFF OPEN** (`signoff run --record` at 88c08bf, [runs/signoff_attn_top.txt](runs/signoff_attn_top.txt)). 26 checks pass, slack, structure, equivalence, the proof against the RTL, crossings, clocks, placement, routing, macros, LVS and DRC among them. Open rows in [signoff/pending](signoff/pending): 9 slew misses at SS up to 0.40 ns, three on south AHB data nets that climb the rowless lower channel on M5 and six on repeaters of the ECO's own repairs (electrical); IR 3.22% against 1.9%; and the bank's own IR row (levels). Setup and hold pass at every corner and in every mode, and the clocks check passes whole (port skew and clock-pin slew).
 
-The top that `make signoff` builds from this commit is not the recorded top, and it has not yet had a whole sign-off run. Its build (the clean checkout of 30134da, taken on at fdb2bdd under content stamps) has routed through three of its four ECO rounds; sign-off's slack and electrical groups on its third round read setup met everywhere (+3.0 ps), hold -1.1 ps in func and -18.9 ps in shift (scan_in[27] into its lockup latch, which the fourth round repairs) and 6 slew misses at SS up to 0.366 ns; its clocks fail: port skew 86 ps against 50 ps with 199 of 1,368 port registers outside the window at SS, and 176 ps of clock-pin slew at TT on an hclk leaf spread over 79 um (runs/closure.rst, The make-built top). The recorded top passed both, so the make-built top is the worse of the two, and its tree stage is where the next pass starts. Its fourth round was still in detailed route (8 violations after 40 router rounds) when this was written, so the release run and the release record were not made.
+The top that `make signoff` builds from this commit is not the recorded top, and it has not yet had a whole sign-off run. Its build (the clean checkout of 30134da, taken on under content stamps) failed sign-off's clocks group in the last pass (port skew 86 ps against 50 ps with 199 of 1,368 port registers outside the window at SS; 176 ps of clock-pin slew at TT). This pass traced both to its tree stage, which estimates clock wires as straight M5: routed, the register tree's long nets go round the prefix SRAMs and arrive 91 ps after the clock-gated skid trees (13 ps at the tree stage), which pulls the registers' mean below the port registers, and two leaf buffers stand far from their loads (design review row 23). The ECO lists now answer it: four pads ahead of the gated branch, taps for the lockup latches (which open on the later falling edge) and for two registers, and one leaf buffer moved. Sign-off's slack, electrical and clocks groups on the second ECO round of this build (a scratch copy of the configuration pointed at that round's database, not a sign-off run) read port skew 34.4 ps and 36.6 ps at TT and FF (none over) and 54.2 ps at SS with 5 of 1,368 over, clock-pin slew over at one pin (143 ps, u_tap/ir_shift[0]), setup +8.2 ps, and the func hold (-18.5 ps at FF) that the third round repairs; the third round's list taps the last five latches and that pin. The third round's detailed route had 6 violations left after 45 router rounds, three hours in, when this was written, so the make-built top has no final database of this pass, and the fourth round's list is left empty (runs/closure.rst, The make-built top, second pass).
 
 The fixes of this pass:
 
+* The make-built top's clock spread: its routed register tree arrived 91 ps after the gated skid trees, because the tree stage does not see the detours round the prefix SRAMs. ECO pads on the gated branch and taps on the late lockup latches took sign-off's port-skew misses from 199, 146 and 74 port registers at SS, TT and FF to 5, 0 and 0 after two rounds, and the clock-pin slew misses from 10 pins to one (design review row 23). Balancing the branches on global-route parasitics at the tree stage is the fix at the cause, still to be made.
 * Content stamps: the stages after placement (the bank's ECO, the top's tree, route, finish and each ECO round) are made again only when an input changes in content (flow/stamp.sh, tested by `make stamp-test`), so `make signoff` resumes from the stage that changed instead of rerunning about five hours of the top.
 * ECO rounds run their repairs before their named edits: a named edit leaves its nets without parasitics, and a repair after it had timed bank 3's split clock net with no wire and added 1,509 hold buffers; with the order fixed, that round added 36 (design review row 21). flow/eco.tcl stops on a list in the wrong order.
 * The ECO lists are checked against the top that make builds: the six port-skew taps of the recorded top would have put the make-built top's lockup latches about 55 ps early, so round 1 has one tap for its five late latches in their place; that tap was set against the mean of all clk registers (617 ps), not the port registers' (582 ps), and left them where they were (design review row 22).
@@ -75,6 +76,7 @@ Closed:
 
 Open:
 
+* The top that make builds has no final database of this pass: its third ECO round's detailed route did not converge within the session (6 violations after 45 router rounds), so it has had no whole sign-off, no own checks and no release bars. Each ECO round routes the whole top again, which costs 20 minutes to several hours a round. Its tree stage still balances on estimated wires (design review row 23).
 * The top's open sign-off rows, each in [signoff/pending](signoff/pending) with its figure and cause: 9 slew misses at SS (electrical), IR, and the bank's IR (levels). Three of the slew misses are the south AHB data nets hwdata[0], [3] and [4], which the router took up the rowless lower channel on M5 (168 um, 41 to 45 fF) to their first buffer in the spine; no ECO edit reaches them, and the fix is a layer range for the south nets or rows in that channel. The other six sit on broadcast nets driven by the repairs' own BUFx2 and BUFx3 repeaters (runs/closure.rst, Fourth ECO round).
 * The top's IR drop at 3.22% against 1.9%. The drop analysis draws each bank's whole current at the middle of its M6 straps, so one M7 strap pair above each bank's middle carries it; three grids have not closed it (runs/closure.rst, Where the top's drop lies).
 * The bank's IR drop at 0.90%. Denser M5 and wider macro straps lowered the drop on rebuilt grids but did not route, and row-end blockages broke the wells. An earlier note here said that the bank's global route trims its top layer (M6) as the top's did M7. A scratch build through global route refuted it: with M7 above at zero capacity, M6 kept the same 440,770 resources (the bus bands' blockages account for the rest), and with M5 on 1.8 um global route ended without overflow either way, so the dense grid's failure lies in detailed route's via stacks (runs/closure.rst).
