@@ -76,7 +76,7 @@ Closed:
 
 Open:
 
-* The top that make builds has no final database of this pass: its third ECO round's detailed route did not converge within the session (6 violations after 45 router rounds), so it has had no whole sign-off, no own checks and no release bars. Each ECO round routes the whole top again, which costs 20 minutes to several hours a round. Its tree stage still balances on estimated wires (design review row 23).
+* The top that make builds has no final database of this pass: its third ECO round's detailed route did not converge in this pass (6 violations after 45 router rounds and three hours), so it has had no whole sign-off, no own checks and no release bars. Each ECO round routes the whole top again, which costs 20 minutes to several hours a round. Its tree stage still balances on estimated wires (design review row 23).
 * The top's open sign-off rows, each in [signoff/pending](signoff/pending) with its figure and cause: 9 slew misses at SS (electrical), IR, and the bank's IR (levels). Three of the slew misses are the south AHB data nets hwdata[0], [3] and [4], which the router took up the rowless lower channel on M5 (168 um, 41 to 45 fF) to their first buffer in the spine; no ECO edit reaches them, and the fix is a layer range for the south nets or rows in that channel. The other six sit on broadcast nets driven by the repairs' own BUFx2 and BUFx3 repeaters (runs/closure.rst, Fourth ECO round).
 * The top's IR drop at 3.22% against 1.9%. The drop analysis draws each bank's whole current at the middle of its M6 straps, so one M7 strap pair above each bank's middle carries it; three grids have not closed it (runs/closure.rst, Where the top's drop lies).
 * The bank's IR drop at 0.90%. Denser M5 and wider macro straps lowered the drop on rebuilt grids but did not route, and row-end blockages broke the wells. An earlier note here said that the bank's global route trims its top layer (M6) as the top's did M7. A scratch build through global route refuted it: with M7 above at zero capacity, M6 kept the same 440,770 resources (the bus bands' blockages account for the rest), and with M5 on 1.8 um global route ended without overflow either way, so the dense grid's failure lies in detailed route's via stacks (runs/closure.rst).
