@@ -59,6 +59,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 #   tap NET CELL PIN...  those clock pins taken off their clock net and hung on one buffer of that cell, fed from
 #                        the clock net NET and placed at the pins' centre (to move their clock arrival)
 #   size INSTANCE CELL   an instance swapped to another cell of the same footprint family
+#   pad SITES            the cells that the round adds, resizes or moves are legalized with SITES sites of
+#                        padding on each side, so that none abuts another cell (a setting of the round, listed anywhere)
 #   repair design [MARGIN]  repair_design on the extracted parasitics (slew, capacitance and fanout),
 #                        with that margin in percent if given
 #   repair setup MARGIN  repair_timing -setup with that margin (ps), on the extracted parasitics
@@ -69,39 +71,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 # nets without parasitics, and a repair after it would time them with no wire: a split on the 200 um clock net to
 # bank 3 made that bank's clock read about 100 ps early, and hold repair put 1,509 buffers behind it. The next
 # round's repairs see the named edits on a fresh extraction.
-#   reroute touched      after the edits, only the nets whose pins changed and the nets of the added, resized and
-#                        moved cells lose their wires and are routed again (without it every signal wire is)
 set file [open $::env(ECO_FIXES)]
 set lines [split [read $file] \n]
 close $file
-set reroute all
-foreach line $lines {
-  if {[regexp -all -inline {\S+} $line] eq {reroute touched}} { set reroute touched }
-}
-# The pins of every net before the edits, to find the nets whose pins the edits changed.
-proc eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  return [lsort $pins]
-}
-if {$reroute eq "touched"} {
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins_before [$net getName] [eco_net_pins $net]
-  }
-}
 remove_fillers
 global_route -start_incremental
 set added {}
+set pad_sites 0
 set index 0
 set named {}
 foreach line $lines {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
   set fields [regexp -all -inline {\S+} $line]
-  if {[lindex $fields 0] eq "reroute"} continue
+  if {[lindex $fields 0] eq "pad"} {
+    set pad_sites [lindex $fields 1]
+    continue
+  }
   if {[lindex $fields 0] eq "repair" && $named ne ""} {
     utl::error FLW 993 "ECO: '$line' comes after the named edit '$named', whose nets have no parasitics; list the repairs first."
   }
@@ -263,6 +249,16 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# With 'pad', the moving cells keep that many free sites on each side: a third round's whole reroute of the top
+# stayed at six M2 violations (shorts and end-of-line keep-outs, the marks of pins reached from both sides) for
+# over 35 router rounds after 481 cells had been legalized into the gaps between held cells.
+if {$pad_sites > 0} {
+  foreach name [dict keys $moving] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { dpl::set_padding_inst $inst $pad_sites $pad_sites }
+  }
+  utl::info FLW 979 "ECO: [dict size $moving] cells legalized with $pad_sites sites of padding on each side."
+}
 # A level may give the legalizer a reach of its own (ECO_PLACE_ARGS, the top's placement reach).
 if {[info exists ::env(ECO_PLACE_ARGS)]} { detailed_placement {*}$::env(ECO_PLACE_ARGS) } else { detailed_placement }
 foreach inst $held { $inst setPlacementStatus PLACED }
@@ -272,57 +268,18 @@ global_connect
 # Rerouting only the nets near the edits stopped at DRT-1231 on an untouched pin (fill_data_q[41]/SE) even after
 # every pin without an access point had lost its net's wires (2,605 nets in all). The global route is updated for
 # the new nets, every signal wire is destroyed, and the detailed router routes the whole block again along the
-# guides. A list with 'reroute touched' reroutes only the nets that the edits changed: the top's whole reroute took
-# 20 minutes to hours a round, and one round's did not converge (six M2 violations for over 35 router rounds). If
-# the router then stops at DRT-1231, the round falls back to the whole reroute.
+# guides.
 global_route -end_incremental
-proc eco_destroy_all {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  return $count
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
+utl::info FLW 982 "ECO: $rerouted nets routed again."
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set drc_report [file rootname $::env(OUT_ODB)]_drc.rpt
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $drc_report]
-if {$reroute eq "touched"} {
-  set dirty [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
-      dict set dirty $name $net
-    }
-  }
-  foreach name $added {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set dirty [$net getName] $net
-    }
-  }
-  set rerouted 0
-  dict for {name net} $dirty {
-    if {[$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  utl::info FLW 979 "ECO: [dict size $dirty] nets changed, $rerouted of them lost their wires and are routed again."
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *1231* $message]} { error $message }
-    utl::warn FLW 978 "ECO: the touched nets' reroute stopped at DRT-1231; every signal wire is routed again."
-    utl::info FLW 982 "ECO: [eco_destroy_all $block] nets routed again."
-    detailed_route {*}$route_args
-  }
-} else {
-  utl::info FLW 982 "ECO: [eco_destroy_all $block] nets routed again."
-  detailed_route {*}$route_args
-}
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname $::env(OUT_ODB)]_drc.rpt \
+  -drc_report_iter_step 8
 filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 981 "ECO: [llength $added] cells added, resized or moved: [lrange $added 0 19][expr {[llength $added] > 20 ? " and more" : ""}]"
