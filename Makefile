@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all test model cases bench mutants coverage early signoff signoff-bank signoff-top own-checks-final release \
+.PHONY: all test model cases bench mutants coverage early signoff signoff-bank signoff-top own-checks-final release release-records \
   release-bank release-top own-checks views clean stamp-test
 
 all: test
@@ -68,6 +68,13 @@ release:
 	  test -f $$odb || { echo "release: no $$odb; run make signoff first"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory -j2 -k release-bank release-top
+
+# The verdict lines of the two release runs, written into runs/ by flow/release_summary.py.
+release-records:
+	python3 flow/release_summary.py build/signoff/attn_bank_release \
+	  "signoff run signoff/attn_bank.toml --release (make release) at $$(git rev-parse --short HEAD)." > runs/release_attn_bank.txt
+	python3 flow/release_summary.py build/signoff/attn_top_release \
+	  "signoff run signoff/attn_top.toml --release (make release) at $$(git rev-parse --short HEAD)." > runs/release_attn_top.txt
 
 release-bank:
 	$(SIGNOFF) run signoff/attn_bank.toml -j $(SIGNOFF_CORES) --release --out build/signoff/attn_bank_release

@@ -45,6 +45,8 @@ top, ECO round 3         signoff    +0.0    0         -2.1     0         0      
 top, ECO round 4         signoff    +0.0    0         +1.0     0         0                    48,231 cells signoff_attn_top.txt
 top, make-built, ECO 3   slack only +3.0    0         -18.9    0         not run              n/a          closure.rst
 top, make-built 2, ECO 2 slack only +8.2    0         -18.5    0         not run              n/a          closure.rst
+top, make-built, ECO 3   detailed   n/a     n/a       n/a      0         1 after 42 rounds    stopped      closure.rst
+top, make-built, final   signoff    +8.2    0         -18.5    0         0                    49,126 cells signoff_attn_top_make.txt
 ======================== ========== ======= ========= ======== ========= ==================== ============ ======================
 
 * synthesis.rst: cell counts of the first syntheses and the choice of LANES = 4.
@@ -55,8 +57,8 @@ top, make-built 2, ECO 2 slack only +8.2    0         -18.5    0         not run
 * bank_route.rst: the bank's clock tree, global and detailed route.
 * top_route.rst: the top's clock tree against the banks' views and its routing.
 * flat_timing.rst: both levels timed flat with their own parasitics.
-* closure.rst: this pass, from the first sign-off runs' misses to the bank's ECO, the top's south nets, the top built with M7 whole and hclk aligned, its four ECO rounds, where its drop lies, the clean-checkout run and the make-built top's clock edits (second pass).
+* closure.rst: this pass, from the first sign-off runs' misses to the bank's ECO, the top's south nets, the top built with M7 whole and hclk aligned, its four ECO rounds, where its drop lies, the clean-checkout run, the make-built top's clock edits (second pass) and its final database and whole sign-off (third pass).
 * power_window.rst: the workload's peak window that sign-off's power takes.
-* signoff_attn_bank.txt and signoff_attn_top.txt: the verdict lines of each level's whole sign-off run; release_attn_bank.txt: the bank's run under the release bars, from a clean checkout.
+* signoff_attn_bank.txt and signoff_attn_top.txt: the verdict lines of each level's whole sign-off run (the top as recorded); signoff_attn_top_make.txt: the same for the top that make builds (second ECO round, def47a1); release_attn_bank.txt and release_attn_top.txt: both levels' runs under the release bars at def47a1 (flow/release_summary.py); release_1.0.rst: the release record.
 
-Pictures: attn_bank_place.png and attn_top_place.png (placed), attn_bank_route.png and attn_top_route.png (routed); macros blue, M6 bus bands green, pins red.
+Pictures: attn_bank_place.png and attn_top_place.png (placed), attn_bank_route.png and attn_top_route.png (routed); macros blue, M6 bus bands green, pins red. The top's pictures are of the top that make builds (its placement and its final database at def47a1), the bank's of the bank of 353f4ff.

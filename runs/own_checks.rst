@@ -115,3 +115,8 @@ flat-timing                         miss   func slow setup -91.9 ps (8), fast ho
 =================================== ====== =================================================================================
 
 The setup miss grew from the third round's -25.7 ps: the paths are query_data broadcasts into banks 1 and 3, where this round's repairs left a BUFx4 driving both banks' pins at 248 ps of slew (runs/closure.rst, Fourth ECO round).
+
+The top that make builds
+------------------------
+
+``make -k own-checks`` and ``make scan-map`` at def47a1 on the final databases of ``make signoff`` (the top's second ECO round and the bank of 353f4ff as make rebuilt it): scan-map, both scan simulations and the capture run (on the regenerated order), MBIST through the TAP, the RTL reset run, flow-check and check-layout pass; reset-sim-gate misses on scan_out (the listed miss), clock-check misses at u_tap/ir_shift[0], and flat timing misses across the banks' boundary. The table with the figures is in runs/closure.rst (The make-built top, third pass).
