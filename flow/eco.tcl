@@ -61,6 +61,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 #   size INSTANCE CELL   an instance swapped to another cell of the same footprint family
 #   pad SITES            the cells that the round adds, resizes or moves are legalized with SITES sites of
 #                        padding on each side, so that none abuts another cell (a setting of the round, listed anywhere)
+#   slew LIMIT           a slew limit (ps) on every pin of the design for the repairs listed after it: pins that
+#                        have no Liberty limit of their own, the banks' inputs, are then repaired as well (the
+#                        banks' views carry none, and broadcast nets reached them with up to 1.3 ns at SS)
+#   freeze X0 Y0 X1 Y1   the cells standing in that box (um) and their nets are left alone by the repairs that
+#                        follow (dont_touch, released after the round's edits), so that the round changes nothing
+#                        there; with 'keepout' on the same box, a routed region stays as the earlier round had it
+#   keepout X0 Y0 X1 Y1  none of the cells that the round adds, resizes or moves is legalized inside that box (um):
+#                        a hard placement blockage for the round's legalization, removed before routing (a setting
+#                        of the round, listed anywhere); the held cells inside it stay where they are
 #   repair design [MARGIN]  repair_design on the extracted parasitics (slew, capacitance and fanout),
 #                        with that margin in percent if given
 #   repair setup MARGIN  repair_timing -setup with that margin (ps), on the extracted parasitics
@@ -78,6 +87,9 @@ remove_fillers
 global_route -start_incremental
 set added {}
 set pad_sites 0
+set keepouts {}
+set frozen_insts {}
+set frozen_nets {}
 set index 0
 set named {}
 foreach line $lines {
@@ -86,6 +98,40 @@ foreach line $lines {
   set fields [regexp -all -inline {\S+} $line]
   if {[lindex $fields 0] eq "pad"} {
     set pad_sites [lindex $fields 1]
+    continue
+  }
+  if {[lindex $fields 0] eq "slew"} {
+    if {!$timed} { utl::error FLW 975 "ECO: '$line' needs ECO_SDC." }
+    if {$named ne ""} { utl::error FLW 993 "ECO: '$line' comes after the named edit '$named'; list it before the repairs." }
+    set_max_transition [lindex $fields 1] [current_design]
+    utl::info FLW 974 "ECO: slew limit [lindex $fields 1] ps on every pin of the design for the repairs that follow."
+    continue
+  }
+  if {[lindex $fields 0] eq "freeze"} {
+    if {[llength $fields] != 5} { utl::error FLW 978 "ECO: '$line' needs four coordinates." }
+    lassign [lrange $fields 1 4] x0 y0 x1 y1
+    set dbu [$block getDbUnitsPerMicron]
+    set count_insts 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+      set b [$inst getBBox]
+      if {[$b xMax] <= $x0 * $dbu || [$b xMin] >= $x1 * $dbu || [$b yMax] <= $y0 * $dbu || [$b yMin] >= $y1 * $dbu} continue
+      $inst setDoNotTouch 1
+      lappend frozen_insts $inst
+      incr count_insts
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+      }
+    }
+    dict for {name net} $nets { $net setDoNotTouch 1; lappend frozen_nets $net }
+    utl::info FLW 973 "ECO: freeze [lrange $fields 1 4]: $count_insts cells and [dict size $nets] nets left alone."
+    continue
+  }
+  if {[lindex $fields 0] eq "keepout"} {
+    if {[llength $fields] != 5} { utl::error FLW 978 "ECO: '$line' needs four coordinates." }
+    lappend keepouts [lrange $fields 1 4]
     continue
   }
   if {[lindex $fields 0] eq "repair" && $named ne ""} {
@@ -236,6 +282,10 @@ foreach line $lines {
   }
 }
 
+# A frozen region is released for later rounds and sign-off.
+foreach inst $frozen_insts { $inst setDoNotTouch 0 }
+foreach net $frozen_nets { $net setDoNotTouch 0 }
+
 # PLACEMENT
 # Only the new buffers and the moved cells move: every other cell is held in place while they are legalized.
 # Only the cells held here are released afterwards: macros and blocks keep their own FIRM status (released, the
@@ -259,9 +309,41 @@ if {$pad_sites > 0} {
   }
   utl::info FLW 979 "ECO: [dict size $moving] cells legalized with $pad_sites sites of padding on each side."
 }
+# With 'keepout', the legalizer sees a hard placement blockage over each box, so that the moving cells leave it;
+# the third round's padded reroute of the top stalled at one M2 short inside a cluster whose rows were already full
+# in the second round, which had routed clean (design review row 24).
+set blockages {}
+set dbu [$block getDbUnitsPerMicron]
+foreach box $keepouts {
+  lassign $box x0 y0 x1 y1
+  lappend blockages [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  set inside 0
+  foreach name [dict keys $moving] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [$inst getLocation] lx ly
+    if {$lx >= $x0 * $dbu && $lx <= $x1 * $dbu && $ly >= $y0 * $dbu && $ly <= $y1 * $dbu} { incr inside }
+  }
+  utl::info FLW 977 "ECO: keepout $box: $inside of the round's cells stand inside it before legalization."
+}
 # A level may give the legalizer a reach of its own (ECO_PLACE_ARGS, the top's placement reach).
 if {[info exists ::env(ECO_PLACE_ARGS)]} { detailed_placement {*}$::env(ECO_PLACE_ARGS) } else { detailed_placement }
+foreach box $keepouts {
+  lassign $box x0 y0 x1 y1
+  foreach name [dict keys $moving] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set b [$inst getBBox]
+    if {[$b xMax] > $x0 * $dbu && [$b xMin] < $x1 * $dbu && [$b yMax] > $y0 * $dbu && [$b yMin] < $y1 * $dbu} {
+      utl::error FLW 976 "ECO: $name stands inside the keepout $box after legalization."
+    }
+  }
+}
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $held { $inst setPlacementStatus PLACED }
+# ECO_PLACED_ODB, if set, keeps the legalized database before routing, to read a round's placement.
+if {[info exists ::env(ECO_PLACED_ODB)] && $::env(ECO_PLACED_ODB) ne ""} { write_db $::env(ECO_PLACED_ODB) }
 global_connect
 
 # ROUTING

@@ -107,6 +107,16 @@ foreach {check side} {setup max hold min} {
   say [format "%-5s worst slack %8s ps  TNS %10s ps  violating endpoints %d" $check $worst $total $count]
 }
 
+# SLEW
+# Slew against each pin's Liberty limit. The banks' views carry no limit on their inputs, so neither the top's
+# flow nor its sign-off sees the edge that a top net brings to a bank pin; flat, that edge reaches the bank's first
+# cells, whose limits do apply.
+set slew_count [sta::max_slew_violation_count]
+say [format "slew  %d pins over their limit" $slew_count]
+if {$slew_count} {
+  report_check_types -max_slew -violators -digits 1 >> $report
+}
+
 # WORST PATHS
 # The tenth worst slack over all path groups bounds the end report, so that it lists the ten worst paths of the
 # design rather than ten of every group.
@@ -185,8 +195,8 @@ if {$level eq "flat"} {
 # SUMMARY
 lassign [dict get $totals setup] setup_worst setup_total setup_count
 lassign [dict get $totals hold] hold_worst hold_total hold_count
-set line [format "%-9s %-5s %-4s setup %8s ps TNS %10s ps (%d) | hold %8s ps TNS %10s ps (%d)" $level $mode $corner \
-  $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count]
+set line [format "%-9s %-5s %-4s setup %8s ps TNS %10s ps (%d) | hold %8s ps TNS %10s ps (%d) | slew %d" $level \
+  $mode $corner $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count $slew_count]
 if {$level eq "flat"} {
   foreach check {setup hold} {
     set slack [dict get $places $check]
@@ -203,7 +213,7 @@ if {$unresolved} {
   say "FAILED: $unresolved SPEF names not found"
   exit 1
 }
-if {$level eq "flat" && ($setup_worst < 0 || $hold_worst < 0)} {
+if {$level eq "flat" && ($setup_worst < 0 || $hold_worst < 0 || $slew_count > 0)} {
   say "FLAT TIMING FAILED: $mode $corner"
   exit 1
 }
