@@ -110,8 +110,8 @@ The plan was reviewed against the specification before design work started. Each
    * - 20
      - The bank's timing views give each input one scalar setup and hold constraint, written with no driver on the ports, that is at an ideal edge. A top net that reaches a bank pin with a slow edge (the query_data broadcasts to banks 1 and 3, 248 ps at SS) costs more inside the bank than the view shows (a view written at a 250 ps input edge raises the setup constraints by up to 52 ps), so the top passes its own timing while flat timing across the boundary misses by up to 92 ps.
      - medium
-     - Open. The slow view is to be written at the largest input edge that the top is held to, with the top's nets into bank pins held to that edge; the fast view stays at an ideal edge, the pessimistic side for hold. Both need the bank's views and the top rebuilt.
-     - Flat timing (make flat-timing) on the top's fourth ECO round: setup -91.9 ps at 8 endpoints against +3.3 ps for the top alone (runs/closure.rst, Fourth ECO round)
+     - Open. The slow view is to be written at the largest input edge that the top is held to, with the top's nets into bank pins held to that edge (a max_transition on each input pin of the views, so that the top's repairs and sign-off's electrical check both see it); the fast view stays at an ideal edge, the pessimistic side for hold. Both need the bank's views and the top rebuilt. The views carry no slew limit on their inputs today: on the make-built top, 1,275 of 2,536 bank input pins see more than 200 ps at SS, up to 1,333 ps on bc_v_data[25], and flat timing counts 605 pins over their limit inside the banks against 13 for the top alone. An ECO round can hold them with a design-wide limit ('slew', flow/eco.tcl): 958 buffers in 601 nets on that top, not yet routed.
+     - Flat timing (make flat-timing) on the top's fourth ECO round: setup -91.9 ps at 8 endpoints against +3.3 ps for the top alone (runs/closure.rst, Fourth ECO round); flat slew counts and our probe of the bank pins' edges on the make-built top (runs/closure.rst, The make-built top, fourth pass)
    * - 21
      - An ECO round ran its named edits (taps, splits, buffers by name) ahead of its repairs, in one session on one extraction. A named edit leaves its new and changed nets without parasitics, and the repairs after it timed them with no wire: round 2's split of the 200 um clock net to bank 3 made that bank's clock read about 100 ps early, hold repair started from -84.5 ps where the extraction read -14.1 ps, and it added 1,509 hold buffers on the make-built top.
      - high
@@ -130,5 +130,5 @@ The plan was reviewed against the specification before design work started. Each
    * - 24
      - The top's spine holds clusters of u_ahb, u_regs and u_merge cells that placement packs into every site of their rows (60 cells in 3 x 4.2 um at (183.5 to 186.5, 169.8 to 174.0) um), and each ECO round's hold buffers and resized cells are legalized into the gaps round them. The make-built top's third ECO round then stalls in detailed route at that spot: six markers for over 35 router rounds on its first run, and with one site of padding round each of its cells one M2 short (u_merge/net13238 against net11160) that single-threaded router rounds of over 17 minutes did not clear.
      - high
-     - Open. A density limit or padding for the spine's control logic at placement, so that every row there keeps free sites for later buffers, and the AHB and register logic kept off the path of the banks' partial-result buses into u_merge (part_data and part_l_p nets carry most of the stalled markers); it reruns the top from placement. Meanwhile an ECO list may pad its cells ('pad SITES', flow/eco.tcl), and each round writes the router's markers every eight rounds, so that a stall shows where it is.
-     - The third round's marker files (17 markers in one 0.6 x 2.8 um spot after 16 rounds, one after 35) and the placement of round 2's database there (runs/closure.rst, The make-built top, third pass)
+     - Open at placement: a density limit or padding for the spine's control logic, so that every row there keeps free sites for later buffers, and the AHB and register logic kept off the path of the banks' partial-result buses into u_merge (part_data and part_l_p nets carry most of the stalled markers); the spot lies in the 7.3 um strip between bank 3 and prefix SRAM 2, which a placement blockage or halo would keep clear. It reruns the top from placement. Meanwhile the ECO keeps a round's cells out of the strip ('keepout') and moves the earlier rounds' hold buffers out of it, with padding ('pad SITES', flow/eco.tcl); each round writes the router's markers every eight rounds, so that a stall shows where it is.
+     - The third round's marker files (17 markers in one 0.6 x 2.8 um spot after 16 rounds, one after 35) and the placement of round 2's database there (runs/closure.rst, The make-built top, third pass); with the keepout and the moves, the round's reroute ended clean after 17 router rounds (runs/closure.rst, The make-built top, fourth pass)

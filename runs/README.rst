@@ -57,8 +57,8 @@ top, make-built, final   signoff    +8.2    0         -18.5    0         0      
 * bank_route.rst: the bank's clock tree, global and detailed route.
 * top_route.rst: the top's clock tree against the banks' views and its routing.
 * flat_timing.rst: both levels timed flat with their own parasitics.
-* closure.rst: this pass, from the first sign-off runs' misses to the bank's ECO, the top's south nets, the top built with M7 whole and hclk aligned, its four ECO rounds, where its drop lies, the clean-checkout run, the make-built top's clock edits (second pass) and its final database and whole sign-off (third pass).
+* closure.rst: this pass, from the first sign-off runs' misses to the bank's ECO, the top's south nets, the top built with M7 whole and hclk aligned, its four ECO rounds, where its drop lies, the clean-checkout run, the make-built top's clock edits (second pass), its first whole sign-off (third pass) and its third ECO round routed with its sign-off (fourth pass).
 * power_window.rst: the workload's peak window that sign-off's power takes.
-* signoff_attn_bank.txt and signoff_attn_top.txt: the verdict lines of each level's whole sign-off run (the top as recorded); signoff_attn_top_make.txt: the same for the top that make builds (second ECO round, def47a1); release_attn_bank.txt and release_attn_top.txt: both levels' runs under the release bars at def47a1 (flow/release_summary.py); release_1.0.rst: the release record.
+* signoff_attn_bank.txt and signoff_attn_top.txt: the verdict lines of each level's whole sign-off run (the top as recorded); signoff_attn_top_make.txt: the same for the top that make builds (third ECO round, 05433a9, written by flow/release_summary.py); release_attn_bank.txt and release_attn_top.txt: both levels' runs under the release bars at def47a1 (flow/release_summary.py); release_1.0.rst: the release record.
 
-Pictures: attn_bank_place.png and attn_top_place.png (placed), attn_bank_route.png and attn_top_route.png (routed); macros blue, M6 bus bands green, pins red. The top's pictures are of the top that make builds (its placement and its final database at def47a1), the bank's of the bank of 353f4ff.
+Pictures: attn_bank_place.png and attn_top_place.png (placed), attn_bank_route.png and attn_top_route.png (routed); macros blue, M6 bus bands green, pins red. The top's pictures are of the top that make builds (its placement, and its final database at 05433a9), the bank's of the bank of 353f4ff.

@@ -120,3 +120,5 @@ The top that make builds
 ------------------------
 
 ``make -k own-checks`` and ``make scan-map`` at def47a1 on the final databases of ``make signoff`` (the top's second ECO round and the bank of 353f4ff as make rebuilt it): scan-map, both scan simulations and the capture run (on the regenerated order), MBIST through the TAP, the RTL reset run, flow-check and check-layout pass; reset-sim-gate misses on scan_out (the listed miss), clock-check misses at u_tap/ir_shift[0], and flat timing misses across the banks' boundary. The table with the figures is in runs/closure.rst (The make-built top, third pass).
+
+``make -k own-checks`` and ``make scan-map`` at 05433a9 on the top's third ECO round: scan-map (chain 1's lockup latch now a DLLx3), both scan simulations and the capture run, MBIST through the TAP (5,149 cycles), the RTL reset run, clock-check at both levels (the top's clock-pin slew within 60 ps at every corner, at most 49.7 ps at slow), flow-check and check-layout pass; reset-sim-gate misses on scan_out (the listed miss), and flat timing misses across the banks' boundary, now with a slew count (605 pins over their limit at slow). The figures are in runs/closure.rst (The make-built top, fourth pass).
