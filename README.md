@@ -75,12 +75,12 @@ Closed:
 * The causes of the first pass's RTL-proof, scan-structure, LVS and DRC misses, the top's global-route overflow and 42-minute route, the south nets' slew, the shift-mode hold across hclk and clk, the bank's stalled route and the top's timing gap at global route, each with its fix in the flow (runs/closure.rst, design review rows 16 to 19).
 * The top that make builds, to GDS through its third ECO round and a whole sign-off run and the own checks (05433a9): clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings, gate simulation, mutants and coverage pass, and so do both scan simulations, capture, MBIST through the TAP, the clock report (clock-pin slew within 60 ps at every corner), the floorplan and layout checks. The banks are merged into its GDS.
 * The capture procedure across clk and hclk (one domain per pulse), with its simulation.
-* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), and 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run.
+* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, and 21 minutes on 093cb7d (1,272 s) beside a release run.
 * Own checks on the top's fourth ECO round and the bank of 353f4ff: layout and floorplan checks of both levels, the clock report of both levels, scan shift through all 40 chains, capture one domain at a time, the RTL reset run and MBIST through the TAP pass (runs/own_checks.rst).
 
 Open:
 
-* The make-built top fails slack by 4.7 ps of setup at SS at one endpoint (u_dispatch/query_data[254] into bank 3, whose last wire takes 169 ps and reaches the pin with a 510 ps edge) and 4.3 ps of hold at FF at 7 endpoints (u_bank2/part_m_p[30] into u_merge), and carries 13 slew misses at SS up to 0.41 ns, five of them on two long spine nets. The strip between bank 3 and prefix SRAM 2 is kept clear of new cells by each ECO round's keepout; its density at placement is the cause still to be fixed (design review row 24). Its tree stage still balances on estimated wires (design review row 23), and each ECO round reroutes the whole top (about 1.5 hours at 8 threads).
+* The make-built top fails slack by 4.7 ps of setup at SS at one endpoint (u_dispatch/query_data[254] into bank 3, whose last wire takes 169 ps and reaches the pin with a 510 ps edge) and 4.3 ps of hold at FF at 7 endpoints (u_bank2/part_m_p[30] into u_merge), and carries 13 slew misses at SS up to 0.41 ns, five of them on two long spine nets. A fourth ECO round with the repairs for these (flow/attn_top/eco_4.txt, commented) put 123 new and resized cells into the strip between the banks' north edges and the prefix SRAMs, outside the third round's keepout, and its reroute stood at 1,096 markers in that strip after 8 router rounds, when it was stopped. The strip is the top's narrowest routing passage: the next round keeps its cells out of all of it, and the cause, its density at placement, is still to be fixed (design review row 24). Its tree stage still balances on estimated wires (design review row 23), and each ECO round reroutes the whole top (about 1.5 hours at 8 threads).
 * The recorded top's open sign-off rows, each in [signoff/pending](signoff/pending) with its figure and cause: 9 slew misses at SS (electrical), IR, and the bank's IR (levels). Three of the slew misses are the south AHB data nets hwdata[0], [3] and [4], which the router took up the rowless lower channel on M5 (168 um, 41 to 45 fF) to their first buffer in the spine; no ECO edit reaches them, and the fix is a layer range for the south nets or rows in that channel. The other six sit on broadcast nets driven by the repairs' own BUFx2 and BUFx3 repeaters (runs/closure.rst, Fourth ECO round).
 * The top's IR drop at 3.22% against 1.9%. The drop analysis draws each bank's whole current at the middle of its M6 straps, so one M7 strap pair above each bank's middle carries it; three grids have not closed it (runs/closure.rst, Where the top's drop lies).
 * The bank's IR drop at 0.90%. Denser M5 and wider macro straps lowered the drop on rebuilt grids but did not route, and row-end blockages broke the wells. An earlier note here said that the bank's global route trims its top layer (M6) as the top's did M7. A scratch build through global route refuted it: with M7 above at zero capacity, M6 kept the same 440,770 resources (the bus bands' blockages account for the rest), and with M5 on 1.8 um global route ended without overflow either way, so the dense grid's failure lies in detailed route's via stacks (runs/closure.rst).
@@ -89,14 +89,14 @@ Open:
 * The tops carry about 12,800 (make-built) and 11,400 (recorded) hold buffers, a quarter of their routed cells: the scan_in paths to the lockup latches, the clock edits' and the ECO rounds' repairs, and hclk against clk in shift.
 * The top's M6 straps run through the bands left free over the banks, so the cluster gets about 28% of the M6 tracks over a bank in place of a third (doc/integration.rst).
 * The recorded top cannot be rebuilt by `make`: its placement came from an earlier commit (353f4ff). The make-built top was judged in the build of a clean checkout of 30134da taken on under the content stamps to 05433a9; the stamps of the bank's ECO and the top's first two ECO rounds were taken on without running (STAMP_ADOPT=1) after flow/eco.tcl gained edits that their lists do not use, and the third round's database, made by a direct run of eco.tcl with the list of 05433a9 at 8 threads, was taken on the same way (runs/closure.rst).
-* Release 1.0 is not signed off. The release run was made on the databases of this pass ([runs/release_1.0.rst](runs/release_1.0.rst)): `make views` collected the hand-off views, and `make release` failed at both levels, the bank on IR alone (28 checks pass) and the top on IR, slack, clocks, electrical and levels (25 pass); the verdict lines are in [runs/release_attn_bank.txt](runs/release_attn_bank.txt) and [runs/release_attn_top.txt](runs/release_attn_top.txt). The build was taken on under stamps from a clean checkout of 30134da, not made in one piece from an empty folder at def47a1.
+* Release 1.0 is not signed off. The release runs were made on the databases of this pass and the last ([runs/release_1.0.rst](runs/release_1.0.rst)): `make views` collected the hand-off views, and the release bars failed at both levels, the bank on IR alone (28 checks pass, def47a1) and the top on IR, slack, electrical and levels (26 pass, 05433a9); the verdict lines are in [runs/release_attn_bank.txt](runs/release_attn_bank.txt) and [runs/release_attn_top.txt](runs/release_attn_top.txt). The build was taken on under stamps from a clean checkout of 30134da, not made in one piece from an empty folder at 05433a9.
 
 Running it
 ----------
 
 `make -j4 test` is what CI runs: the model's self-test, `signoff run --only lock,design,bench`, the mutants and the coverage at both levels, the bank through placement with the constraint, macro and supply checks and the floorplan check, and `signoff run --early` on the bank's placed database and the top's synthesized netlist.
 
-`make signoff` builds both levels from the sources to GDS (the bank through its ECO, the top through those of its four ECO rounds whose lists hold edits: two in this commit), runs signoff at each level with `--record`, the bank's beside the top's flow, and the project's own checks beside the top's sign-off (`make own-checks`: four-state reset on RTL and netlists, scan shift and capture simulations, MBIST through the TAP on the netlists, flat timing, clock tree, floorplan and layout). `make release` applies the release bars at both levels (`signoff run --release`, into build/signoff/*_release) on the databases that `make signoff` built, and `make release-records` writes their verdict lines into runs/. `make views` collects the hand-off views after a sign-off run (GDS, netlist, sign-off's SPEF at SS, TT and FF and the SDC of each mode for both levels, and the bank's LEF and Liberty at each corner), and doc/integration.rst tells the cluster how to use them; neither rebuilds anything. The stages after placement (the bank's ECO, the top's tree, route, finish, each ECO round and the ECO's report) run under content stamps (flow/stamp.sh, stamps in build/flow/stamps): a stage is made again when its input database, a file it reads, its settings or the tools changed in content, and kept otherwise; the stages before them are ORFS's own targets and are redone when out of date by date. `make flow-images` draws the pictures in runs/, `make ir-early` runs the early IR check on the placed levels, and `make scan-map` writes the test pin map. The flow runs at 8 threads (`FLOW_CORES`).
+`make signoff` builds both levels from the sources to GDS (the bank through its ECO, the top through those of its four ECO rounds whose lists hold edits: three in this commit), runs signoff at each level with `--record`, the bank's beside the top's flow, and the project's own checks beside the top's sign-off (`make own-checks`: four-state reset on RTL and netlists, scan shift and capture simulations, MBIST through the TAP on the netlists, flat timing, clock tree, floorplan and layout). `make release` applies the release bars at both levels (`signoff run --release`, into build/signoff/*_release) on the databases that `make signoff` built, and `make release-records` writes their verdict lines into runs/. `make views` collects the hand-off views after a sign-off run (GDS, netlist, sign-off's SPEF at SS, TT and FF and the SDC of each mode for both levels, and the bank's LEF and Liberty at each corner), and doc/integration.rst tells the cluster how to use them; neither rebuilds anything. The stages after placement (the bank's ECO, the top's tree, route, finish, each ECO round and the ECO's report) run under content stamps (flow/stamp.sh, stamps in build/flow/stamps): a stage is made again when its input database, a file it reads, its settings or the tools changed in content, and kept otherwise; the stages before them are ORFS's own targets and are redone when out of date by date. `make flow-images` draws the pictures in runs/, `make ir-early` runs the early IR check on the placed levels, and `make scan-map` writes the test pin map. The flow runs at 8 threads (`FLOW_CORES`).
 
 Set `build/` as a link to a scratch folder before a long run; every result is rebuilt from the committed files.
 
