@@ -297,7 +297,7 @@ The rows in ``signoff/pending``:
 Row                   Figure and state
 ===================== =====================================================================================
 attn_bank:ir          0.90% on VDD and 0.83% on VSS against 0.5%, at 85.1 mW (third ECO)
-attn_top:electrical   9 slew misses at SS up to 0.40 ns: three south AHB data nets (hwdata[0], [3], [4]) routed up the lower channel on M5, six on repeaters of the ECO's own repairs
+attn_top:electrical   13 slew misses at SS up to 0.41 ns on the make-built top (third ECO round): five on two long spine nets, the rest 2 to 20 ps over; the recorded top kept 9: three south AHB data nets (hwdata[0], [3], [4]) routed up the lower channel on M5, six on repeaters of the ECO's own repairs
 attn_top:ir           3.22% on VDD and 3.17% on VSS against 1.9%
 attn_top:levels       the bank's own run is open
 ===================== =====================================================================================

@@ -13,7 +13,7 @@ Status
 Neither level is signed off. This is the closure pass, which takes the misses of the first whole sign-off runs (commit 1b3367d) by cause; [runs/closure.rst](runs/closure.rst) records it. Bank figures come from commit 353f4ff (the bank built by the flow and the edits of flow/attn_bank/eco.txt), reproduced by `make signoff` in a clean checkout. The top has two databases, and the targets table gives both where they differ: the top that `make signoff` builds from this commit (judged at 05433a9, through its third ECO round), and the recorded top, built by the flow of 99941a7 from an earlier placement with the four ECO rounds of 30134da (sign-off at 88c08bf), which `make` cannot rebuild.
 
 * **attn_bank: SIGNOFF OPEN** (`signoff run --record` at 353f4ff, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt), and again from a clean checkout of 30134da with every figure unchanged). 27 checks pass, slack, electrical, LVS, DRC, both proofs and the clocks among them. One row stays open in [signoff/pending](signoff/pending): static IR drop of 0.90% on VDD and 0.83% on VSS against 0.5%.
-* **attn_top as make builds it: SIGNOFF FAIL** (`make signoff-top`, `signoff run --record` at 05433a9, [runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 25 checks pass, clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings and gate simulation among them. Failed: slack, by 4.7 ps of setup at SS at one endpoint (a query_data broadcast bit into bank 3) and 4.3 ps of hold at FF at 7 endpoints (8 in shift; bank 2's part_m_p[30] into u_merge). Open: electrical (13 slew misses at SS up to 0.41 ns; the row is open only because signoff/pending lists the recorded top's nine, so it would fail on its own figures), IR 3.22% against 1.9%, and the bank's IR (levels). Its final database is its third ECO round, whose reroute now ends clean (below).
+* **attn_top as make builds it: SIGNOFF FAIL** (`make signoff-top`, `signoff run --record` at 05433a9, [runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 25 checks pass, clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings and gate simulation among them. Failed: slack, by 4.7 ps of setup at SS at one endpoint (a query_data broadcast bit into bank 3) and 4.3 ps of hold at FF at 7 endpoints (8 in shift; bank 2's part_m_p[30] into u_merge). Open: electrical (13 slew misses at SS up to 0.41 ns, which signoff/pending now lists with their cause; in the run the row's pending text was still the recorded top's nine), IR 3.22% against 1.9%, and the bank's IR (levels). Its final database is its third ECO round, whose reroute now ends clean (below).
 * **attn_top as recorded: SIGNOFF OPEN** (`signoff run --record` at 88c08bf, [runs/signoff_attn_top.txt](runs/signoff_attn_top.txt)). 26 checks pass, slack and clocks among them. Open rows in [signoff/pending](signoff/pending): 9 slew misses at SS up to 0.40 ns (electrical), IR 3.22% against 1.9%, and the bank's IR (levels).
 
 This pass routed the make-built top's third ECO round, which carries its hold repair, its last clock taps and a slew repair. Its reroute had stalled at one to six markers in one spot, the 7.3 um strip between bank 3's north edge and prefix SRAM 2, whose rows were full. The round now keeps its cells out of that spot (`keepout`, flow/eco.tcl) and moves the 30 hold buffers of earlier repairs out of it. Its whole reroute then ended clean in 17 router rounds (76 minutes at 8 threads). Sign-off went from 24 to 25 passing checks: the clocks row passes, and the slack misses fell from 235 endpoints and -18.5 ps to 8 endpoints and -4.7 ps (runs/closure.rst, The make-built top, fourth pass). Flat timing now also counts slew, and it shows what the banks' views hide: 605 pins inside the banks over their limit at slow, against 13 for the top alone, because the views carry no limit on their inputs (design review row 20).
@@ -81,7 +81,7 @@ Closed:
 Open:
 
 * The make-built top fails slack by 4.7 ps of setup at SS at one endpoint (u_dispatch/query_data[254] into bank 3, whose last wire takes 169 ps and reaches the pin with a 510 ps edge) and 4.3 ps of hold at FF at 7 endpoints (u_bank2/part_m_p[30] into u_merge), and carries 13 slew misses at SS up to 0.41 ns, five of them on two long spine nets. A fourth ECO round with the repairs for these (flow/attn_top/eco_4.txt, commented) put 123 new and resized cells into the strip between the banks' north edges and the prefix SRAMs, outside the third round's keepout, and its reroute stood at 1,096 markers in that strip after 8 router rounds, when it was stopped. The strip is the top's narrowest routing passage: the next round keeps its cells out of all of it, and the cause, its density at placement, is still to be fixed (design review row 24). Its tree stage still balances on estimated wires (design review row 23), and each ECO round reroutes the whole top (about 1.5 hours at 8 threads).
-* The recorded top's open sign-off rows, each in [signoff/pending](signoff/pending) with its figure and cause: 9 slew misses at SS (electrical), IR, and the bank's IR (levels). Three of the slew misses are the south AHB data nets hwdata[0], [3] and [4], which the router took up the rowless lower channel on M5 (168 um, 41 to 45 fF) to their first buffer in the spine; no ECO edit reaches them, and the fix is a layer range for the south nets or rows in that channel. The other six sit on broadcast nets driven by the repairs' own BUFx2 and BUFx3 repeaters (runs/closure.rst, Fourth ECO round).
+* The recorded top's open sign-off rows: 9 slew misses at SS (electrical), IR, and the bank's IR (levels). Three of the slew misses are the south AHB data nets hwdata[0], [3] and [4], which the router took up the rowless lower channel on M5 (168 um, 41 to 45 fF) to their first buffer in the spine; no ECO edit reaches them, and the fix is a layer range for the south nets or rows in that channel. The other six sit on broadcast nets driven by the repairs' own BUFx2 and BUFx3 repeaters (runs/closure.rst, Fourth ECO round).
 * The top's IR drop at 3.22% against 1.9%. The drop analysis draws each bank's whole current at the middle of its M6 straps, so one M7 strap pair above each bank's middle carries it; three grids have not closed it (runs/closure.rst, Where the top's drop lies).
 * The bank's IR drop at 0.90%. Denser M5 and wider macro straps lowered the drop on rebuilt grids but did not route, and row-end blockages broke the wells. An earlier note here said that the bank's global route trims its top layer (M6) as the top's did M7. A scratch build through global route refuted it: with M7 above at zero capacity, M6 kept the same 440,770 resources (the bus bands' blockages account for the rest), and with M5 on 1.8 um global route ended without overflow either way, so the dense grid's failure lies in detailed route's via stacks (runs/closure.rst).
 * Flat timing across the banks' boundary, which neither level's own timing sees: on the make-built top setup -116.9 ps at 36 endpoints at slow and hold -12.5 ps across a boundary at fast (recorded top: -91.9 ps and -2.7 ps), and 605 pins inside the banks over their slew limit at slow. The flat view's worst hold, -33.7 ps at fast, is on the top's input ports: flat, the port budgets count from a clock mean that takes in the banks' earlier registers, 59 ps before the top registers' mean (runs/closure.rst). The banks' views carry no slew limit on their inputs, so the top's repairs and sign-off's electrical check leave the nets into bank pins alone: 1,275 of 2,536 bank input pins see more than 200 ps at SS, up to 1,333 ps (bc_v_data[25], one INVx4 to all four banks), and the bank's first cells then cost far more than its views count (design review row 20). The fix is a limit on the views' inputs and the top rebuilt against them; an ECO round can apply one (`slew`), which on this top added 958 buffers that were not yet routed. The banks' views are written one corner a session and without a driving cell, so the views' corners are not the cause. On the make-built top, banks 0, 2 and 3 clock their registers about 83 to 96 ps before the top registers' mean at SS, because the tree stage placed their clock pins for an estimated register mean that the routed tree overran; that agrees with the flat setup miss and was read from the clock report, not tested (runs/closure.rst).
