@@ -80,7 +80,7 @@ Closed:
 
 Open:
 
-* The make-built top fails slack by 4.7 ps of setup at SS at one endpoint (u_dispatch/query_data[254] into bank 3, whose last wire takes 169 ps and reaches the pin with a 510 ps edge) and 4.3 ps of hold at FF at 7 endpoints (u_bank2/part_m_p[30] into u_merge), and carries 13 slew misses at SS up to 0.41 ns, five of them on two long spine nets. A fourth ECO round with the repairs for these (flow/attn_top/eco_4.txt, commented) put 123 new and resized cells into the strip between the banks' north edges and the prefix SRAMs, outside the third round's keepout, and its reroute stood at 1,096 markers in that strip after 8 router rounds, when it was stopped. The strip is the top's narrowest routing passage: the next round keeps its cells out of all of it, and the cause, its density at placement, is still to be fixed (design review row 24). Its tree stage still balances on estimated wires (design review row 23), and each ECO round reroutes the whole top (about 1.5 hours at 8 threads).
+* The make-built top fails slack by 4.7 ps of setup at SS at one endpoint (u_dispatch/query_data[254] into bank 3, whose last wire takes 169 ps and reaches the pin with a 510 ps edge) and 4.3 ps of hold at FF at 7 endpoints (u_bank2/part_m_p[30] into u_merge), and carries 13 slew misses at SS up to 0.41 ns, five of them on two long spine nets. A fourth ECO round with the repairs for these (flow/attn_top/eco_4.txt, commented) put 123 new and resized cells into the strip between the banks' north edges and the prefix SRAMs, outside the third round's keepout, and its reroute stood at 1,096 markers in that strip after 8 router rounds, when it was stopped. A second run with its cells kept out of the whole strip stalled the same way (1,230 markers there after 8 rounds): the nets that cross the strip, not only its cells, fill it. The strip is the top's narrowest routing passage, and its cause, a floorplan and placement that leave it no spare tracks, is still to be fixed (design review row 24). Its tree stage still balances on estimated wires (design review row 23), and each ECO round reroutes the whole top (about 1.5 hours at 8 threads).
 * The recorded top's open sign-off rows: 9 slew misses at SS (electrical), IR, and the bank's IR (levels). Three of the slew misses are the south AHB data nets hwdata[0], [3] and [4], which the router took up the rowless lower channel on M5 (168 um, 41 to 45 fF) to their first buffer in the spine; no ECO edit reaches them, and the fix is a layer range for the south nets or rows in that channel. The other six sit on broadcast nets driven by the repairs' own BUFx2 and BUFx3 repeaters (runs/closure.rst, Fourth ECO round).
 * The top's IR drop at 3.22% against 1.9%. The drop analysis draws each bank's whole current at the middle of its M6 straps, so one M7 strap pair above each bank's middle carries it; three grids have not closed it (runs/closure.rst, Where the top's drop lies).
 * The bank's IR drop at 0.90%. Denser M5 and wider macro straps lowered the drop on rebuilt grids but did not route, and row-end blockages broke the wells. An earlier note here said that the bank's global route trims its top layer (M6) as the top's did M7. A scratch build through global route refuted it: with M7 above at zero capacity, M6 kept the same 440,770 resources (the bus bands' blockages account for the rest), and with M5 on 1.8 um global route ended without overflow either way, so the dense grid's failure lies in detailed route's via stacks (runs/closure.rst).
