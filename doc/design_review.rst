@@ -130,5 +130,5 @@ The plan was reviewed against the specification before design work started. Each
    * - 24
      - The top's spine holds clusters of u_ahb, u_regs and u_merge cells that placement packs into every site of their rows (60 cells in 3 x 4.2 um at (183.5 to 186.5, 169.8 to 174.0) um), and each ECO round's hold buffers and resized cells are legalized into the gaps round them. The make-built top's third ECO round then stalls in detailed route at that spot: six markers for over 35 router rounds on its first run, and with one site of padding round each of its cells one M2 short (u_merge/net13238 against net11160) that single-threaded router rounds of over 17 minutes did not clear.
      - high
-     - Open at placement: a density limit or padding for the spine's control logic, so that every row there keeps free sites for later buffers, and the AHB and register logic kept off the path of the banks' partial-result buses into u_merge (part_data and part_l_p nets carry most of the stalled markers); the spot lies in the 7.3 um strip between bank 3 and prefix SRAM 2, which a placement blockage or halo would keep clear. It reruns the top from placement. Meanwhile the ECO keeps a round's cells out of the strip ('keepout') and moves the earlier rounds' hold buffers out of it, with padding ('pad SITES', flow/eco.tcl); each round writes the router's markers every eight rounds, so that a stall shows where it is.
-     - The third round's marker files (17 markers in one 0.6 x 2.8 um spot after 16 rounds, one after 35) and the placement of round 2's database there (runs/closure.rst, The make-built top, third pass); with the keepout and the moves, the round's reroute ended clean after 17 router rounds, while a fourth round of about 500 cells stalled in the same strip with or without its cells kept out of it (runs/closure.rst, The make-built top, fourth pass)
+     - Open at placement: a density limit or padding for the spine's control logic, so that every row there keeps free sites for later buffers, and the AHB and register logic kept off the path of the banks' partial-result buses into u_merge (part_data and part_l_p nets carry most of the stalled markers); the spot lies in the 7.3 um strip between bank 3 and prefix SRAM 2, which a placement blockage or halo would keep clear. It reruns the top from placement. Meanwhile the ECO keeps a round's cells out of the strip ('keepout') and moves the earlier rounds' hold buffers out of it, with padding ('pad SITES', flow/eco.tcl), and a round after the third names each of its few edits and places it by hand outside the strip in place of running the repairs; each round writes the router's markers every eight rounds, so that a stall shows where it is.
+     - The third round's marker files (17 markers in one 0.6 x 2.8 um spot after 16 rounds, one after 35) and the placement of round 2's database there (runs/closure.rst, The make-built top, third pass); with the keepout and the moves, the round's reroute ended clean after 17 router rounds, while a fourth round of about 500 cells stalled in the same strip with or without its cells kept out of it (runs/closure.rst, The make-built top, fourth pass); a fourth round of 17 hand-placed buffers with the whole strip kept out routed clean in 22 router rounds, and one with hold repair at 4 ps (63 buffers) stalled at one or two markers in the third round's spot (runs/closure.rst, The make-built top, fifth pass)

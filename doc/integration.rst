@@ -159,18 +159,18 @@ The three clocks are asynchronous in func and mbist. In shift, clk and hclk come
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are from ``flow/clock_report.tcl`` on the final database of the top that make builds (its third ECO round, ``make clock-check`` at 05433a9, ``runs/closure.rst``), with the flow's extraction and ``constraints/attn_top_func.sdc``. They rest on the SRAMs' typical-only views and the banks' views, so they are estimates. The banks' registers are inside their views, so the first row counts the top's registers only. The TT and FF columns give the mean, or the range for the pins.
+The figures below are from ``flow/clock_report.tcl`` on the final database of the top that make builds (its fourth ECO round, ``make clock-check`` at 16c3ded, ``runs/closure.rst``), with the flow's extraction and ``constraints/attn_top_func.sdc``. They rest on the SRAMs' typical-only views and the banks' views, so they are estimates. The banks' registers are inside their views, so the first row counts the top's registers only. The TT and FF columns give the mean, or the range for the pins.
 
 ========================= ======= ========================= ========== ==========
 Sinks                     Count   SS min / mean / max, ps   TT, ps     FF, ps
 ========================= ======= ========================= ========== ==========
-clk, top registers        5,836   544.7 / 606.6 / 663.4     470.3      393.0
-clk, bank clock pins      4       237.2 to 322.0            180 to 256 147 to 217
-hclk, registers           64      481.1 / 494.7 / 523.2     357.8      278.0
-tck, registers            97      184.1 / 206.9 / 234.5     167.9      147.7
+clk, top registers        5,836   541.9 / 604.6 / 658.6     468.5      391.3
+clk, bank clock pins      4       237.4 to 321.9            180 to 256 147 to 217
+hclk, registers           64      480.9 / 493.8 / 520.6     357.0      277.2
+tck, registers            97      184.1 / 200.9 / 226.8     162.2      142.1
 ========================= ======= ========================= ========== ==========
 
-The clk skew of the top's registers is 118.7 ps at SS: the clock-gated registers (mean 602.0 ps) and the ungated ones (608.0 ps) agree within 6 ps on average after the ECO's pads on the gated branch, and the lockup latches behind scan_in are hung on taps near the registers' mean, which sign-off's port-skew check holds to 50 ps (met at every corner). hclk's registers sit about 112 ps before clk's at SS: the tree stage aligned them on estimated wires, and the routed register tree came later. The banks' clock pins were placed for a register mean that the routed tree overran as well: with the view's clock tree paths added, three banks' registers sit about 85 to 101 ps before the top registers' mean at SS and bank 1's about 16 ps before it (taking the mean of the slow view's two clock tree paths, 268.7 ps). Clock-pin slew is within 60 ps at every pin and corner (at most 42.4 ps at TT and 49.7 ps at SS).
+The clk skew of the top's registers is 116.7 ps at SS: the clock-gated registers (mean 601.8 ps) and the ungated ones (605.4 ps) agree within 4 ps on average after the ECO's pads on the gated branch, and the lockup latches behind scan_in are hung on taps near the registers' mean, which sign-off's port-skew check holds to 50 ps (met at every corner). hclk's registers sit about 111 ps before clk's at SS: the tree stage aligned them on estimated wires, and the routed register tree came later. The banks' clock pins were placed for a register mean that the routed tree overran as well: with the view's clock tree paths added, three banks' registers sit about 82 to 99 ps before the top registers' mean at SS and bank 1's about 14 ps before it (taking the mean of the slow view's two clock tree paths, 268.7 ps). Clock-pin slew is within 60 ps at every pin and corner (at most 41.7 ps at TT and 49.0 ps at SS).
 
 The bank's clock tree appears in its Liberty views as a minimum and maximum clock tree path on clk (rise values, from ``attn_bank_<corner>.lib`` of the routed bank after its ECO):
 
@@ -285,8 +285,8 @@ Open items and estimates
 ------------------------
 
 * The SRAM macros have typical Liberty only, so sign-off derates them by 10% and all timing figures are estimates.
-* The top that make builds (final database: its third ECO round) ended SIGNOFF FAIL at 05433a9: setup -4.7 ps at SS at one endpoint (a query_data bit into bank 3) and hold -4.3 ps at FF at 7 endpoints (bank 2's part_m_p[30] into u_merge), and 13 slew misses at SS, besides the open rows below; its clocks row passes. An earlier top, built stage by stage from an older placement with four ECO rounds, ended SIGNOFF OPEN at 88c08bf, but make cannot rebuild it, so the views are not of it.
-* Flat timing across the banks' boundary misses (setup -116.9 ps at slow and hold -12.5 ps across the boundary at fast on the make-built top, ``runs/closure.rst``). The banks' views carry no slew limit on their inputs, so nets into bank pins were never repaired for slew: 1,275 of 2,536 bank input pins see more than 200 ps at SS, up to 1,333 ps, and the bank's views, which count an ideal edge, under-read what that costs inside the bank (605 pins inside the banks over their limit, flat). A cluster that times the unit with these views should keep a margin on the bank's input ports or time it flat.
+* The top that make builds (final database: its fourth ECO round) ended SIGNOFF OPEN at 16c3ded: slack and clocks pass (setup +8.3 ps at SS, hold +0.3 ps at FF), and one slew miss at SS remains (the first buffer of the south port hwdata[0], 0.335 ns), besides the open rows below. An earlier top, built stage by stage from an older placement with four ECO rounds, ended SIGNOFF OPEN at 88c08bf, but make cannot rebuild it, so the views are not of it.
+* Flat timing across the banks' boundary misses (setup -61.2 ps at slow and hold -4.9 ps across the boundary at fast on the make-built top, ``runs/closure.rst``). The banks' views carry no slew limit on their inputs, so nets into bank pins were never repaired for slew: 1,275 of 2,536 bank input pins see more than 200 ps at SS, up to 1,333 ps, and the bank's views, which count an ideal edge, under-read what that costs inside the bank (590 pins inside the banks over their limit, flat). A cluster that times the unit with these views should keep a margin on the bank's input ports or time it flat.
 * The top's M6 straps run through the bank bands and its router may use them, which leaves 28% of the M6 tracks over a bank to the cluster against the specification's third. Dropping the top's M6 straps over the banks and blocking the bands in the top's route would restore the third, at some cost to the top's IR drop, which is already open.
 * Pin positions are chosen by the flow in each run and are not fixed by script.
 * No abstract or timing model of ``attn_top`` itself is written. A cluster that places the unit as a block needs one, written from the final top as ``flow/write_abstract.tcl`` writes the bank's.
@@ -297,7 +297,7 @@ The rows in ``signoff/pending``:
 Row                   Figure and state
 ===================== =====================================================================================
 attn_bank:ir          0.90% on VDD and 0.83% on VSS against 0.5%, at 85.1 mW (third ECO)
-attn_top:electrical   13 slew misses at SS up to 0.41 ns on the make-built top (third ECO round): five on two long spine nets, the rest 2 to 20 ps over; the recorded top kept 9: three south AHB data nets (hwdata[0], [3], [4]) routed up the lower channel on M5, six on repeaters of the ECO's own repairs
+attn_top:electrical   1 slew miss at SS on the make-built top (fourth ECO round): 0.335 ns at the first buffer of hwdata[0], whose net runs up the rowless lower channel on M3; none at TT
 attn_top:ir           3.22% on VDD and 3.17% on VSS against 1.9%
 attn_top:levels       the bank's own run is open
 ===================== =====================================================================================
@@ -305,25 +305,25 @@ attn_top:levels       the bank's own run is open
 Figures of the final run
 ------------------------
 
-The values below come from the bank of 353f4ff (its third ECO), the top that make builds (its third ECO round), and their sign-off runs (the top's at 05433a9). Neither level is signed off, so they are the latest figures rather than release figures.
+The values below come from the bank of 353f4ff (its third ECO), the top that make builds (its fourth ECO round), and their sign-off runs (the top's at 16c3ded). Neither level is signed off, so they are the latest figures rather than release figures.
 
 =========================================================== ================================ ===============================
 Figure                                                      Value                            Source
 =========================================================== ================================ ===============================
-clk insertion of the top registers, min / mean / max, SS    544.7 / 606.6 / 663.4 ps          clock_report, slow
-clk insertion of the top registers, mean, TT and FF         470.3 ps and 393.0 ps             clock_report, typical and fast
-clk skew of the top registers, SS                           118.7 ps                          clock_report, slow
-Bank clock-pin arrivals, SS                                 237.2 to 322.0 ps                 clock_report, slow
-hclk insertion, mean, SS                                    494.7 ps (skew 42.1 ps)           clock_report, slow
-tck insertion, mean, SS                                     206.9 ps (skew 50.4 ps)           clock_report, slow
-Worst setup and hold, top                                   -4.7 ps (SS), -4.3 ps (FF)        top sign-off
+clk insertion of the top registers, min / mean / max, SS    541.9 / 604.6 / 658.6 ps          clock_report, slow
+clk insertion of the top registers, mean, TT and FF         468.5 ps and 391.3 ps             clock_report, typical and fast
+clk skew of the top registers, SS                           116.7 ps                          clock_report, slow
+Bank clock-pin arrivals, SS                                 237.4 to 321.9 ps                 clock_report, slow
+hclk insertion, mean, SS                                    493.8 ps (skew 39.7 ps)           clock_report, slow
+tck insertion, mean, SS                                     200.9 ps (skew 42.7 ps)           clock_report, slow
+Worst setup and hold, top                                   +8.3 ps (SS), +0.3 ps (FF)        top sign-off
 Static IR drop, top and bank, VDD and VSS                   top 3.22% and 3.17%, bank 0.90%   sign-off of each level
                                                             and 0.83%
 Unit power in the peak window                               392.7 mW (estimate)               top sign-off
 Chain lengths                                               1,028 to 1,031 flops, 32 chains   scan-map
 MBIST cycles on the routed netlist                          5,149 from request to ready       make mbist-gate
-Sign-off verdict, attn_bank and attn_top                    OPEN (IR) and FAIL (slack;        sign-off of each level
-                                                            three rows open)
+Sign-off verdict, attn_bank and attn_top                    OPEN (IR) and OPEN (electrical,   sign-off of each level
+                                                            IR and levels)
 =========================================================== ================================ ===============================
 
 Pin positions are in ``doc/test_pin_map.csv`` for the test pins and in the top's final database for the rest. The M6 tracks left free of the top's wires and straps in each band were not counted on the routed top.

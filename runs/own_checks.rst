@@ -122,3 +122,5 @@ The top that make builds
 ``make -k own-checks`` and ``make scan-map`` at def47a1 on the final databases of ``make signoff`` (the top's second ECO round and the bank of 353f4ff as make rebuilt it): scan-map, both scan simulations and the capture run (on the regenerated order), MBIST through the TAP, the RTL reset run, flow-check and check-layout pass; reset-sim-gate misses on scan_out (the listed miss), clock-check misses at u_tap/ir_shift[0], and flat timing misses across the banks' boundary. The table with the figures is in runs/closure.rst (The make-built top, third pass).
 
 ``make -k own-checks`` and ``make scan-map`` at 05433a9 on the top's third ECO round: scan-map (chain 1's lockup latch now a DLLx3), both scan simulations and the capture run, MBIST through the TAP (5,149 cycles), the RTL reset run, clock-check at both levels (the top's clock-pin slew within 60 ps at every corner, at most 49.7 ps at slow), flow-check and check-layout pass; reset-sim-gate misses on scan_out (the listed miss), and flat timing misses across the banks' boundary, now with a slew count (605 pins over their limit at slow). The figures are in runs/closure.rst (The make-built top, fourth pass).
+
+``make -k own-checks`` and ``make scan-map`` at 16c3ded on the top's fourth ECO round: scan-map (doc/ unchanged), both scan simulations and the capture run, MBIST through the TAP (5,149 cycles), the RTL reset run, clock-check at both levels (the top's clock-pin slew at most 49.0 ps at slow and 41.7 ps at typical), flow-check and check-layout (49,498 cells, SLVT 11.5%) pass; reset-sim-gate misses on scan_out (the listed miss), and flat timing misses: setup -61.2 ps at slow across the banks' boundary (33 endpoints), hold -31.1 ps at fast on the top's input ports (-4.9 ps across the boundary), -25.6 ps at slow in shift on scan_in ports, and 590 pins over their slew limit at slow, almost all inside the banks. The top alone meets setup and hold in every mode with one slew miss (hwdata[0]'s first buffer). The figures are in runs/closure.rst (The make-built top, fifth pass).

@@ -10,17 +10,18 @@ The specification with floorplan, clocking and grids is [doc/plan.rst](doc/plan.
 Status
 ------
 
-Neither level is signed off. This is the closure pass, which takes the misses of the first whole sign-off runs (commit 1b3367d) by cause; [runs/closure.rst](runs/closure.rst) records it. Bank figures come from commit 353f4ff (the bank built by the flow and the edits of flow/attn_bank/eco.txt), reproduced by `make signoff` in a clean checkout. The top has two databases, and the targets table gives both where they differ: the top that `make signoff` builds from this commit (judged at 05433a9, through its third ECO round), and the recorded top, built by the flow of 99941a7 from an earlier placement with the four ECO rounds of 30134da (sign-off at 88c08bf), which `make` cannot rebuild.
+Neither level is signed off. This is the closure pass, which takes the misses of the first whole sign-off runs (commit 1b3367d) by cause; [runs/closure.rst](runs/closure.rst) records it. Bank figures come from commit 353f4ff (the bank built by the flow and the edits of flow/attn_bank/eco.txt), reproduced by `make signoff` in a clean checkout. The top has two databases, and the targets table gives both where they differ: the top that `make signoff` builds from this commit (judged at 16c3ded, through its fourth ECO round), and the recorded top, built by the flow of 99941a7 from an earlier placement with the four ECO rounds of 30134da (sign-off at 88c08bf), which `make` cannot rebuild.
 
 * **attn_bank: SIGNOFF OPEN** (`signoff run --record` at 353f4ff, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt), and again from a clean checkout of 30134da with every figure unchanged). 27 checks pass, slack, electrical, LVS, DRC, both proofs and the clocks among them. One row stays open in [signoff/pending](signoff/pending): static IR drop of 0.90% on VDD and 0.83% on VSS against 0.5%.
-* **attn_top as make builds it: SIGNOFF FAIL** (`make signoff-top`, `signoff run --record` at 05433a9, [runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 25 checks pass, clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings and gate simulation among them. Failed: slack, by 4.7 ps of setup at SS at one endpoint (a query_data broadcast bit into bank 3) and 4.3 ps of hold at FF at 7 endpoints (8 in shift; bank 2's part_m_p[30] into u_merge). Open: electrical (13 slew misses at SS up to 0.41 ns, which signoff/pending now lists with their cause; in the run the row's pending text was still the recorded top's nine), IR 3.22% against 1.9%, and the bank's IR (levels). Its final database is its third ECO round, whose reroute now ends clean (below).
+* **attn_top as make builds it: SIGNOFF OPEN** (`make signoff-top`, `signoff run --record` at 16c3ded, [runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 27 checks pass and none fails: slack (setup +8.3 ps at SS, hold +0.3 ps at FF, every mode), clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings and gate simulation among them. Open rows in [signoff/pending](signoff/pending): electrical (one slew miss at SS, 0.335 ns at the first buffer of the south port hwdata[0], whose net runs up the rowless lower channel on M3; none at TT), IR 3.22% against 1.9%, and the bank's IR (levels). In the run the electrical row's pending text was still the third round's 13 misses. Its final database is its fourth ECO round.
 * **attn_top as recorded: SIGNOFF OPEN** (`signoff run --record` at 88c08bf, [runs/signoff_attn_top.txt](runs/signoff_attn_top.txt)). 26 checks pass, slack and clocks among them. Open rows in [signoff/pending](signoff/pending): 9 slew misses at SS up to 0.40 ns (electrical), IR 3.22% against 1.9%, and the bank's IR (levels).
 
-This pass routed the make-built top's third ECO round, which carries its hold repair, its last clock taps and a slew repair. Its reroute had stalled at one to six markers in one spot, the 7.3 um strip between bank 3's north edge and prefix SRAM 2, whose rows were full. The round now keeps its cells out of that spot (`keepout`, flow/eco.tcl) and moves the 30 hold buffers of earlier repairs out of it. Its whole reroute then ended clean in 17 router rounds (76 minutes at 8 threads). Sign-off went from 24 to 25 passing checks: the clocks row passes, and the slack misses fell from 235 endpoints and -18.5 ps to 8 endpoints and -4.7 ps (runs/closure.rst, The make-built top, fourth pass). Flat timing now also counts slew, and it shows what the banks' views hide: 605 pins inside the banks over their limit at slow, against 13 for the top alone, because the views carry no limit on their inputs (design review row 20).
+This pass routed the make-built top's fourth ECO round and ran its sign-off. Its list names 17 buffers, each placed by hand outside the strip between the banks and the prefix SRAMs, where earlier lists of about 500 repair cells had stalled the reroute: one BUFx2 at each of the nine hold endpoints, one BUFx6f halfway along the query_data[254] broadcast for the setup miss, and a BUFx4f halfway along each of the seven slew nets, with the whole strip kept out of legalization. Its whole reroute ended clean in 22 router rounds (60 minutes at 8 threads), and sign-off went from FAIL with 25 passing checks to OPEN with 27: slack passes (setup +8.3 ps, hold +0.3 ps) and electrical keeps one miss of 13 (runs/closure.rst, The make-built top, fifth pass). A variant with hold repair at 4 ps (63 buffers) stalled at one or two markers in the strip, and one without the ninth hold buffer ended at -0.1 ps of hold, so the list was judged by our timing probe (sign-off's libraries, and its extraction where it had one) before sign-off.
 
 The fixes of this pass:
 
-* ECO rounds: a list may keep its cells out of a box during legalization (`keepout`, with a check that stops the round if one stands in it afterwards), leave a region's cells and nets alone in its repairs (`freeze`), and hold every pin of the design, the banks' inputs among them, to a slew limit in its repairs (`slew`). The top's third round uses the keepout.
+* The top's fourth ECO round (flow/attn_top/eco_4.txt): named edits only, placed outside the strip under the prefix SRAMs, with that strip kept out of the round's legalization; it closes the make-built top's slack row and 12 of its 13 slew misses.
+* ECO rounds: a list may keep its cells out of a box during legalization (`keepout`, with a check that stops the round if one stands in it afterwards), leave a region's cells and nets alone in its repairs (`freeze`), and hold every pin of the design, the banks' inputs among them, to a slew limit in its repairs (`slew`). The top's third and fourth rounds use the keepout.
 * Flat timing counts the pins over their slew limit in every session, and a flat session with any fails.
 * ECO rounds: a list may legalize its cells with padding (`pad SITES`), and each round writes the router's markers beside its database every eight router rounds and at the end, so that a stalled route shows where it stalls.
 * The make-built top's clock spread: its routed register tree arrived 91 ps after the gated skid trees, because the tree stage does not see the detours round the prefix SRAMs. ECO pads on the gated branch and taps on the late lockup latches took sign-off's port-skew misses from 199, 146 and 74 port registers at SS, TT and FF to 5, 0 and 0 after two rounds, and the clock-pin slew misses from 10 pins to one (design review row 23). Balancing the branches on global-route parasitics at the tree stage is the fix at the cause, still to be made.
@@ -47,22 +48,22 @@ Timing figures rest on the SRAMs' typical-only views and, at the top, on the ban
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 1.0 GHz at SS with OCV | setup +13.7 ps, hold +4.4 ps at FF | bank sign-off, 353f4ff |
-| Flat timing | no miss across the hierarchy | make-built top: setup -116.9 ps at 36 endpoints at slow, all on paths that cross a bank's boundary, hold -33.7 ps at fast (632), -12.5 ps across a boundary, and 605 pins over their slew limit at slow, almost all inside the banks behind their inputs (13 for the top alone) (fail); recorded top: setup -91.9 ps (8) and hold -2.7 ps (8) | flat_timing.tcl (make own-checks) at 05433a9; the recorded top's fourth ECO round |
-| Clock, top | 1.0 GHz at SS with OCV | make-built top: setup -4.7 ps at SS at one endpoint in func and mbist, hold -4.3 ps at FF at 7 endpoints (8 in shift), hold met at SS and TT (fail); recorded top: setup and hold met in every mode and corner (hold +1.0 ps at FF) | top sign-off, 05433a9; top sign-off, 88c08bf |
+| Flat timing | no miss across the hierarchy | make-built top: setup -61.2 ps at 33 endpoints at slow, all on paths that cross a bank's boundary, hold -31.1 ps at fast (599, nearly all the top's input ports, whose flat budgets count from a clock mean that takes in the banks' registers), -4.9 ps across a boundary, shift hold -25.6 ps at slow on scan_in ports, and 590 pins over their slew limit at slow, almost all inside the banks behind their inputs (1 for the top alone) (fail); recorded top: setup -91.9 ps (8) and hold -2.7 ps (8) | flat_timing.tcl (make own-checks) at 16c3ded; the recorded top's fourth ECO round |
+| Clock, top | 1.0 GHz at SS with OCV | make-built top: setup +8.3 ps at SS and hold +0.3 ps at FF, met in every mode and corner; recorded top: met in every mode and corner (hold +1.0 ps at FF) | top sign-off, 16c3ded; top sign-off, 88c08bf |
 | Lanes | 4 to 8 | 4 | bench, `FIGURE lanes` |
 | Throughput at S = 128 | within 5% of 64/LANES cycles per pair | 16.125 cycles per pair (1.008 of ideal) | bench `+test=workload` |
 | Mixed suffixes | recorded | 17.611 cycles per pair | bench `+test=mixed` |
-| MBIST | under 20,000 cycles | 5,126 cycles, pass (RTL bench); 5,149 clk cycles from the TAP request to ready on the routed netlists of the make-built top, pass | bench, gatesim; make mbist-gate at 05433a9 |
+| MBIST | under 20,000 cycles | 5,126 cycles, pass (RTL bench); 5,149 clk cycles from the TAP request to ready on the routed netlists of the make-built top, pass | bench, gatesim; make mbist-gate at 16c3ded |
 | Bank cells | limit 52,000 | 45,434 synthesized, 51,662 placed | bank sign-off, 353f4ff |
-| Top cells | limit 34,000 | 32,646 synthesized (sign-off's count); routed 49,481 in the make-built top, of which 13,025 are hold buffers (48,231 and about 11,400 in the recorded top) | top sign-offs, 05433a9 and 88c08bf; the netlists |
+| Top cells | limit 34,000 | 32,646 synthesized (sign-off's count); routed 49,498 in the make-built top, of which about 13,000 are hold buffers (48,231 and about 11,400 in the recorded top) | top sign-offs, 16c3ded and 88c08bf; check_layout |
 | Bank utilization | 53% | 55.5% routed (cells and macros over the core) | check_layout, e76435d |
-| SLVT share | at most 28% per level | bank 24.3%, top 11.5% (make-built; 11.9% recorded) | check_layout, 05433a9 |
+| SLVT share | at most 28% per level | bank 24.3%, top 11.5% (make-built; 11.9% recorded) | check_layout, 16c3ded |
 | Free M6 in the bank | a third of the tracks | 873 of 2,607 tracks (33.5%), no bank wire in the bands | check_layout, e76435d |
-| Clock-pin slew | 60 ps at typical | bank within 60 ps; make-built top at most 42.4 ps at typical and 49.7 ps at slow; recorded top at most 38.9 ps at typical | top sign-offs, 05433a9 and 88c08bf; clock_report |
+| Clock-pin slew | 60 ps at typical | bank within 60 ps; make-built top at most 41.7 ps at typical and 49.0 ps at slow; recorded top at most 38.9 ps at typical | top sign-offs, 16c3ded and 88c08bf; clock_report |
 | Bank clock tree | | 267 to 323 ps at slow, skew 56 ps | clock_report, e76435d |
-| Top clock tree | | make-built top: clk registers 544.7 to 663.4 ps at slow (mean 606.6 ps, skew 118.7 ps; gated 602.0 ps and ungated 608.0 ps on average), hclk registers 481.1 to 523.2 ps; sign-off's port skew within 50 ps at every corner (clocks row passes). Recorded top: clk registers 494.1 to 624.5 ps, port skew within 50 ps | clock_report and top sign-off, 05433a9; the recorded top's fourth ECO round and 88c08bf |
-| IR drop | 1.9% top, 0.5% bank | bank 0.90% VDD and 0.83% VSS at 85.1 mW in the peak window (open); top 3.22% VDD and 3.17% VSS at 392.7 mW (open) in both tops, each bank's current drawn at the middle of its straps | bank sign-off, 353f4ff; top sign-offs, 05433a9 and 88c08bf |
-| Scan | 32 chains within 5% of the mean | 32 chains of 1,028 to 1,031 flops (32,917 scan flops); shift and capture (clk alone, then hclk alone) pass on the routed netlists of the make-built top | scan-map, scan-sim-top, scan-capture-top at 05433a9 |
+| Top clock tree | | make-built top: clk registers 541.9 to 658.6 ps at slow (mean 604.6 ps, skew 116.7 ps; gated 601.8 ps and ungated 605.4 ps on average), hclk registers 480.9 to 520.6 ps; sign-off's port skew within 50 ps at every corner (clocks row passes). Recorded top: clk registers 494.1 to 624.5 ps, port skew within 50 ps | clock_report and top sign-off, 16c3ded; the recorded top's fourth ECO round and 88c08bf |
+| IR drop | 1.9% top, 0.5% bank | bank 0.90% VDD and 0.83% VSS at 85.1 mW in the peak window (open); top 3.22% VDD and 3.17% VSS at 392.7 mW (open) in both tops, each bank's current drawn at the middle of its straps | bank sign-off, 353f4ff; top sign-offs, 16c3ded and 88c08bf |
+| Scan | 32 chains within 5% of the mean | 32 chains of 1,028 to 1,031 flops (32,917 scan flops); shift and capture (clk alone, then hclk alone) pass on the routed netlists of the make-built top | scan-map, scan-sim-top, scan-capture-top at 16c3ded |
 | Four-state reset | no control output unknown | 13 outputs known for 600 cycles (Icarus, RTL); on the netlists every output but scan_out is known, and scan_out stays unknown on the 20 chains that end on a data flop without reset (listed miss) | reset-sim, reset-sim-gate |
 | Mutants | 26 of 30 and 14 of 20 caught | top 28 and 16, bank 26 and 16 | mutants.rst |
 | Coverage | 90% of lines and branches | top 98.4% and 96.1%, bank 98.4% and 97.8% | `signoff --only coverage` |
@@ -70,25 +71,25 @@ Timing figures rest on the SRAMs' typical-only views and, at the top, on the ban
 Closed:
 
 * The bank's layout of this pass to GDS through its ECO, with views (LEF and Liberty per corner, each written alone). Its sign-off passes every check but IR: placement, size, grid, structure, design, crossings, equivalence, proof against the RTL, parasitics, electrical, slack, corners, LVS, DRC, routing, macros, exceptions, clocks, constrained, SDC, gate simulation, power, bench, coverage and mutants.
-* The recorded top's clocks and slack rows: port skew and clock-pin slew pass at every corner, and setup and hold in every mode and corner after its fourth ECO round (88c08bf). The make-built top passes the clocks row after its third round (05433a9) and misses slack by 4.7 ps (Open).
+* The recorded top's clocks and slack rows: port skew and clock-pin slew pass at every corner, and setup and hold in every mode and corner after its fourth ECO round (88c08bf). The make-built top passes both rows after its fourth round (16c3ded): setup +8.3 ps at SS and hold +0.3 ps at FF.
 * The bank rebuilt from a clean checkout of 30134da (`make signoff` in an empty build folder) reproduced its sign-off figures exactly.
 * The causes of the first pass's RTL-proof, scan-structure, LVS and DRC misses, the top's global-route overflow and 42-minute route, the south nets' slew, the shift-mode hold across hclk and clk, the bank's stalled route and the top's timing gap at global route, each with its fix in the flow (runs/closure.rst, design review rows 16 to 19).
-* The top that make builds, to GDS through its third ECO round and a whole sign-off run and the own checks (05433a9): clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings, gate simulation, mutants and coverage pass, and so do both scan simulations, capture, MBIST through the TAP, the clock report (clock-pin slew within 60 ps at every corner), the floorplan and layout checks. The banks are merged into its GDS.
+* The top that make builds, to GDS through its fourth ECO round and a whole sign-off run and the own checks (16c3ded): slack, clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings, gate simulation, mutants and coverage pass, and so do both scan simulations, capture, MBIST through the TAP, the clock report (clock-pin slew within 60 ps at every corner), the floorplan and layout checks. The banks are merged into its GDS.
 * The capture procedure across clk and hclk (one domain per pulse), with its simulation.
 * CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, and 21 minutes on 093cb7d (1,272 s) beside a release run.
 * Own checks on the top's fourth ECO round and the bank of 353f4ff: layout and floorplan checks of both levels, the clock report of both levels, scan shift through all 40 chains, capture one domain at a time, the RTL reset run and MBIST through the TAP pass (runs/own_checks.rst).
 
 Open:
 
-* The make-built top fails slack by 4.7 ps of setup at SS at one endpoint (u_dispatch/query_data[254] into bank 3, whose last wire takes 169 ps and reaches the pin with a 510 ps edge) and 4.3 ps of hold at FF at 7 endpoints (u_bank2/part_m_p[30] into u_merge), and carries 13 slew misses at SS up to 0.41 ns, five of them on two long spine nets. A fourth ECO round with the repairs for these (flow/attn_top/eco_4.txt, commented) put 123 new and resized cells into the strip between the banks' north edges and the prefix SRAMs, outside the third round's keepout, and its reroute stood at 1,096 markers in that strip after 8 router rounds, when it was stopped. A second run with its cells kept out of the whole strip stalled the same way (1,230 markers there after 8 rounds): the nets that cross the strip, not only its cells, fill it. The strip is the top's narrowest routing passage, and its cause, a floorplan and placement that leave it no spare tracks, is still to be fixed (design review row 24). Its tree stage still balances on estimated wires (design review row 23), and each ECO round reroutes the whole top (about 1.5 hours at 8 threads).
+* The make-built top's electrical row: one slew miss at SS, 0.335 ns against 0.32 ns at wire26843/A, the first buffer of the south port hwdata[0]. Its net runs from the pin (x = 157.3 um on the south edge) up the rowless channel between banks 2 and 3 on 171 um of M3 (28 fF), where hwdata[3] and [4] cross bank 2 on M7; the port's net ends at that buffer and no row lies along it for a repeater, so the fix is its route (a layer range for the south nets at global route), which the ECO does not give. The strip between the banks' north edges and the prefix SRAMs is the top's narrowest routing passage: rounds of about 500 repair cells stalled there, and the fourth round passed only as 17 hand-placed buffers with the strip kept free; its cause, a floorplan and placement that leave the strip no spare tracks, is still to be fixed (design review row 24). The tree stage still balances on estimated wires (design review row 23), and each ECO round reroutes the whole top (about an hour at 8 threads). The make-built top's hold margin at FF is +0.3 ps.
 * The recorded top's open sign-off rows: 9 slew misses at SS (electrical), IR, and the bank's IR (levels). Three of the slew misses are the south AHB data nets hwdata[0], [3] and [4], which the router took up the rowless lower channel on M5 (168 um, 41 to 45 fF) to their first buffer in the spine; no ECO edit reaches them, and the fix is a layer range for the south nets or rows in that channel. The other six sit on broadcast nets driven by the repairs' own BUFx2 and BUFx3 repeaters (runs/closure.rst, Fourth ECO round).
 * The top's IR drop at 3.22% against 1.9%. The drop analysis draws each bank's whole current at the middle of its M6 straps, so one M7 strap pair above each bank's middle carries it; three grids have not closed it (runs/closure.rst, Where the top's drop lies).
 * The bank's IR drop at 0.90%. Denser M5 and wider macro straps lowered the drop on rebuilt grids but did not route, and row-end blockages broke the wells. An earlier note here said that the bank's global route trims its top layer (M6) as the top's did M7. A scratch build through global route refuted it: with M7 above at zero capacity, M6 kept the same 440,770 resources (the bus bands' blockages account for the rest), and with M5 on 1.8 um global route ended without overflow either way, so the dense grid's failure lies in detailed route's via stacks (runs/closure.rst).
-* Flat timing across the banks' boundary, which neither level's own timing sees: on the make-built top setup -116.9 ps at 36 endpoints at slow and hold -12.5 ps across a boundary at fast (recorded top: -91.9 ps and -2.7 ps), and 605 pins inside the banks over their slew limit at slow. The flat view's worst hold, -33.7 ps at fast, is on the top's input ports: flat, the port budgets count from a clock mean that takes in the banks' earlier registers, 59 ps before the top registers' mean (runs/closure.rst). The banks' views carry no slew limit on their inputs, so the top's repairs and sign-off's electrical check leave the nets into bank pins alone: 1,275 of 2,536 bank input pins see more than 200 ps at SS, up to 1,333 ps (bc_v_data[25], one INVx4 to all four banks), and the bank's first cells then cost far more than its views count (design review row 20). The fix is a limit on the views' inputs and the top rebuilt against them; an ECO round can apply one (`slew`), which on this top added 958 buffers that were not yet routed. The banks' views are written one corner a session and without a driving cell, so the views' corners are not the cause. On the make-built top, banks 0, 2 and 3 clock their registers about 83 to 96 ps before the top registers' mean at SS, because the tree stage placed their clock pins for an estimated register mean that the routed tree overran; that agrees with the flat setup miss and was read from the clock report, not tested (runs/closure.rst).
+* Flat timing across the banks' boundary, which neither level's own timing sees: on the make-built top setup -61.2 ps at 33 endpoints at slow and hold -4.9 ps across a boundary at fast (recorded top: -91.9 ps and -2.7 ps), and 590 pins inside the banks over their slew limit at slow. The flat view's worst hold, -31.1 ps at fast, is on the top's input ports: flat, the port budgets count from a clock mean that takes in the banks' earlier registers, 59 ps before the top registers' mean (runs/closure.rst). The banks' views carry no slew limit on their inputs, so the top's repairs and sign-off's electrical check leave the nets into bank pins alone: 1,275 of 2,536 bank input pins see more than 200 ps at SS, up to 1,333 ps (bc_v_data[25], one INVx4 to all four banks), and the bank's first cells then cost far more than its views count (design review row 20). The fix is a limit on the views' inputs and the top rebuilt against them; an ECO round can apply one (`slew`), which on this top added 958 buffers that were not yet routed. The banks' views are written one corner a session and without a driving cell, so the views' corners are not the cause. On the make-built top, banks 0, 2 and 3 clock their registers about 83 to 96 ps before the top registers' mean at SS, because the tree stage placed their clock pins for an estimated register mean that the routed tree overran; that agrees with the flat setup miss and was read from the clock report, not tested (runs/closure.rst).
 * The four-state reset run on the netlists fails on scan_out, which shows the last flop of each chain. 20 chains end on a data flop that the reset does not clear. The RTL ties scan_out to 0, so the RTL run cannot see it (tb/reset/README.rst).
-* The tops carry about 12,800 (make-built) and 11,400 (recorded) hold buffers, a quarter of their routed cells: the scan_in paths to the lockup latches, the clock edits' and the ECO rounds' repairs, and hclk against clk in shift.
+* The tops carry about 13,000 (make-built) and 11,400 (recorded) hold buffers, a quarter of their routed cells: the scan_in paths to the lockup latches, the clock edits' and the ECO rounds' repairs, and hclk against clk in shift.
 * The top's M6 straps run through the bands left free over the banks, so the cluster gets about 28% of the M6 tracks over a bank in place of a third (doc/integration.rst).
-* The recorded top cannot be rebuilt by `make`: its placement came from an earlier commit (353f4ff). The make-built top was judged in the build of a clean checkout of 30134da taken on under the content stamps to 05433a9; the stamps of the bank's ECO and the top's first two ECO rounds were taken on without running (STAMP_ADOPT=1) after flow/eco.tcl gained edits that their lists do not use, and the third round's database, made by a direct run of eco.tcl with the list of 05433a9 at 8 threads, was taken on the same way (runs/closure.rst).
+* The recorded top cannot be rebuilt by `make`: its placement came from an earlier commit (353f4ff). The make-built top was judged in the build of a clean checkout of 30134da taken on under the content stamps to 16c3ded; the stamps of the bank's ECO and the top's first two ECO rounds were taken on without running (STAMP_ADOPT=1) after flow/eco.tcl gained edits that their lists do not use, and the third and fourth rounds' databases, each made by a direct run of eco.tcl with its committed list at 8 threads, were taken on the same way (runs/closure.rst).
 * Release 1.0 is not signed off. The release runs were made on the databases of this pass and the last ([runs/release_1.0.rst](runs/release_1.0.rst)): `make views` collected the hand-off views, and the release bars failed at both levels, the bank on IR alone (28 checks pass, def47a1) and the top on IR, slack, electrical and levels (26 pass, 05433a9); the verdict lines are in [runs/release_attn_bank.txt](runs/release_attn_bank.txt) and [runs/release_attn_top.txt](runs/release_attn_top.txt). The build was taken on under stamps from a clean checkout of 30134da, not made in one piece from an empty folder at 05433a9.
 
 Running it
@@ -96,7 +97,7 @@ Running it
 
 `make -j4 test` is what CI runs: the model's self-test, `signoff run --only lock,design,bench`, the mutants and the coverage at both levels, the bank through placement with the constraint, macro and supply checks and the floorplan check, and `signoff run --early` on the bank's placed database and the top's synthesized netlist.
 
-`make signoff` builds both levels from the sources to GDS (the bank through its ECO, the top through those of its four ECO rounds whose lists hold edits: three in this commit), runs signoff at each level with `--record`, the bank's beside the top's flow, and the project's own checks beside the top's sign-off (`make own-checks`: four-state reset on RTL and netlists, scan shift and capture simulations, MBIST through the TAP on the netlists, flat timing, clock tree, floorplan and layout). `make release` applies the release bars at both levels (`signoff run --release`, into build/signoff/*_release) on the databases that `make signoff` built, and `make release-records` writes their verdict lines into runs/. `make views` collects the hand-off views after a sign-off run (GDS, netlist, sign-off's SPEF at SS, TT and FF and the SDC of each mode for both levels, and the bank's LEF and Liberty at each corner), and doc/integration.rst tells the cluster how to use them; neither rebuilds anything. The stages after placement (the bank's ECO, the top's tree, route, finish, each ECO round and the ECO's report) run under content stamps (flow/stamp.sh, stamps in build/flow/stamps): a stage is made again when its input database, a file it reads, its settings or the tools changed in content, and kept otherwise; the stages before them are ORFS's own targets and are redone when out of date by date. `make flow-images` draws the pictures in runs/, `make ir-early` runs the early IR check on the placed levels, and `make scan-map` writes the test pin map. The flow runs at 8 threads (`FLOW_CORES`).
+`make signoff` builds both levels from the sources to GDS (the bank through its ECO, the top through those of its four ECO rounds whose lists hold edits: all four in this commit), runs signoff at each level with `--record`, the bank's beside the top's flow, and the project's own checks beside the top's sign-off (`make own-checks`: four-state reset on RTL and netlists, scan shift and capture simulations, MBIST through the TAP on the netlists, flat timing, clock tree, floorplan and layout). `make release` applies the release bars at both levels (`signoff run --release`, into build/signoff/*_release) on the databases that `make signoff` built, and `make release-records` writes their verdict lines into runs/. `make views` collects the hand-off views after a sign-off run (GDS, netlist, sign-off's SPEF at SS, TT and FF and the SDC of each mode for both levels, and the bank's LEF and Liberty at each corner), and doc/integration.rst tells the cluster how to use them; neither rebuilds anything. The stages after placement (the bank's ECO, the top's tree, route, finish, each ECO round and the ECO's report) run under content stamps (flow/stamp.sh, stamps in build/flow/stamps): a stage is made again when its input database, a file it reads, its settings or the tools changed in content, and kept otherwise; the stages before them are ORFS's own targets and are redone when out of date by date. `make flow-images` draws the pictures in runs/, `make ir-early` runs the early IR check on the placed levels, and `make scan-map` writes the test pin map. The flow runs at 8 threads (`FLOW_CORES`).
 
 Set `build/` as a link to a scratch folder before a long run; every result is rebuilt from the committed files.
 
