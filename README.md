@@ -16,7 +16,7 @@ Neither level is signed off. This is the closure pass, which takes the misses of
 * **attn_top as make builds it: SIGNOFF OPEN** (`make signoff-top`, `signoff run --record` at 16c3ded, [runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 27 checks pass and none fails: slack (setup +8.3 ps at SS, hold +0.3 ps at FF, every mode), clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings and gate simulation among them. Open rows in [signoff/pending](signoff/pending): electrical (one slew miss at SS, 0.335 ns at the first buffer of the south port hwdata[0], whose net runs up the rowless lower channel on M3; none at TT), IR 3.22% against 1.9%, and the bank's IR (levels). In the run the electrical row's pending text was still the third round's 13 misses. Its final database is its fourth ECO round.
 * **attn_top as recorded: SIGNOFF OPEN** (`signoff run --record` at 88c08bf, [runs/signoff_attn_top.txt](runs/signoff_attn_top.txt)). 26 checks pass, slack and clocks among them. Open rows in [signoff/pending](signoff/pending): 9 slew misses at SS up to 0.40 ns (electrical), IR 3.22% against 1.9%, and the bank's IR (levels).
 
-This pass routed the make-built top's fourth ECO round and ran its sign-off. Its list names 17 buffers, each placed by hand outside the strip between the banks and the prefix SRAMs, where earlier lists of about 500 repair cells had stalled the reroute: one BUFx2 at each of the nine hold endpoints, one BUFx6f halfway along the query_data[254] broadcast for the setup miss, and a BUFx4f halfway along each of the seven slew nets, with the whole strip kept out of legalization. Its whole reroute ended clean in 22 router rounds (60 minutes at 8 threads), and sign-off went from FAIL with 25 passing checks to OPEN with 27: slack passes (setup +8.3 ps, hold +0.3 ps) and electrical keeps one miss of 13 (runs/closure.rst, The make-built top, fifth pass). A variant with hold repair at 4 ps (63 buffers) stalled at one or two markers in the strip, and one without the ninth hold buffer ended at -0.1 ps of hold, so the list was judged by our timing probe (sign-off's libraries, and its extraction where it had one) before sign-off.
+This pass routed the make-built top's fourth ECO round and ran its sign-off. Its list names 17 buffers, each placed by hand outside the strip between the banks and the prefix SRAMs, where earlier lists of about 500 repair cells had stalled the reroute: one BUFx2 at each of the nine hold endpoints, one BUFx6f halfway along the query_data[254] broadcast for the setup miss, and a BUFx4f halfway along each of the seven slew nets, with the whole strip kept out of legalization. Its whole reroute ended clean in 22 router rounds (60 minutes at 8 threads), and sign-off went from FAIL with 25 passing checks to OPEN with 27: slack passes (setup +8.3 ps, hold +0.3 ps) and electrical keeps one miss of 13 (runs/closure.rst, The make-built top, fifth pass). A variant with hold repair at 4 ps (63 buffers) stalled at one or two markers in the strip, and one without the ninth hold buffer ended at -0.1 ps of hold, so each variant was judged by our timing probe (sign-off's libraries and the committed SDC on the round's own extraction) before sign-off, which then read the chosen one's figures to the tenth of a picosecond.
 
 The fixes of this pass:
 
@@ -76,7 +76,7 @@ Closed:
 * The causes of the first pass's RTL-proof, scan-structure, LVS and DRC misses, the top's global-route overflow and 42-minute route, the south nets' slew, the shift-mode hold across hclk and clk, the bank's stalled route and the top's timing gap at global route, each with its fix in the flow (runs/closure.rst, design review rows 16 to 19).
 * The top that make builds, to GDS through its fourth ECO round and a whole sign-off run and the own checks (16c3ded): slack, clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings, gate simulation, mutants and coverage pass, and so do both scan simulations, capture, MBIST through the TAP, the clock report (clock-pin slew within 60 ps at every corner), the floorplan and layout checks. The banks are merged into its GDS.
 * The capture procedure across clk and hclk (one domain per pulse), with its simulation.
-* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, and 21 minutes on 093cb7d (1,272 s) beside a release run.
+* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, 21 minutes on 093cb7d (1,272 s) beside a release run, and 17 minutes on 6c2433a (about 1,000 s) beside another.
 * Own checks on the top's fourth ECO round and the bank of 353f4ff: layout and floorplan checks of both levels, the clock report of both levels, scan shift through all 40 chains, capture one domain at a time, the RTL reset run and MBIST through the TAP pass (runs/own_checks.rst).
 
 Open:
@@ -90,7 +90,7 @@ Open:
 * The tops carry about 13,000 (make-built) and 11,400 (recorded) hold buffers, a quarter of their routed cells: the scan_in paths to the lockup latches, the clock edits' and the ECO rounds' repairs, and hclk against clk in shift.
 * The top's M6 straps run through the bands left free over the banks, so the cluster gets about 28% of the M6 tracks over a bank in place of a third (doc/integration.rst).
 * The recorded top cannot be rebuilt by `make`: its placement came from an earlier commit (353f4ff). The make-built top was judged in the build of a clean checkout of 30134da taken on under the content stamps to 16c3ded; the stamps of the bank's ECO and the top's first two ECO rounds were taken on without running (STAMP_ADOPT=1) after flow/eco.tcl gained edits that their lists do not use, and the third and fourth rounds' databases, each made by a direct run of eco.tcl with its committed list at 8 threads, were taken on the same way (runs/closure.rst).
-* Release 1.0 is not signed off. The release runs were made on the databases of this pass and the last ([runs/release_1.0.rst](runs/release_1.0.rst)): `make views` collected the hand-off views, and the release bars failed at both levels, the bank on IR alone (28 checks pass, def47a1) and the top on IR, slack, electrical and levels (26 pass, 05433a9); the verdict lines are in [runs/release_attn_bank.txt](runs/release_attn_bank.txt) and [runs/release_attn_top.txt](runs/release_attn_top.txt). The build was taken on under stamps from a clean checkout of 30134da, not made in one piece from an empty folder at 05433a9.
+* Release 1.0 is not signed off. The release runs were made on the databases of this pass and the last ([runs/release_1.0.rst](runs/release_1.0.rst)): `make views` collected the hand-off views, and the release bars failed at both levels, the bank on IR alone (28 checks pass, def47a1) and the top on IR, electrical (hwdata[0]'s one slew miss) and levels (27 pass, 16c3ded), all rows that signoff/pending lists; the verdict lines are in [runs/release_attn_bank.txt](runs/release_attn_bank.txt) and [runs/release_attn_top.txt](runs/release_attn_top.txt). The build was taken on under stamps from a clean checkout of 30134da, not made in one piece from an empty folder at 16c3ded.
 
 Running it
 ----------
