@@ -81,7 +81,7 @@ Closed:
 
 Open:
 
-* The make-built top's electrical row: one slew miss at SS, 0.335 ns against 0.32 ns at wire26843/A, the first buffer of the south port hwdata[0]. Its net runs from the pin (x = 157.3 um on the south edge) up the rowless channel between banks 2 and 3 on 171 um of M3 (28 fF), where hwdata[3] and [4] cross bank 2 on M7; the port's net ends at that buffer and no row lies along it for a repeater, so the fix is its route (a layer range for the south nets at global route), which the ECO does not give. The strip between the banks' north edges and the prefix SRAMs is the top's narrowest routing passage: rounds of about 500 repair cells stalled there, and the fourth round passed only as 17 hand-placed buffers with the strip kept free; its cause, a floorplan and placement that leave the strip no spare tracks, is still to be fixed (design review row 24). The tree stage still balances on estimated wires (design review row 23), and each ECO round reroutes the whole top (about an hour at 8 threads). The make-built top's hold margin at FF is +0.3 ps.
+* The make-built top's electrical row: one slew miss at SS, 0.335 ns against 0.32 ns at wire26843/A, the first buffer of the south port hwdata[0]. Its net runs from the pin (x = 157.3 um on the south edge) up the rowless channel between banks 2 and 3 on 171 um of M3 (28 fF), where hwdata[3] and [4] cross bank 2 on M7; the port's net ends at that buffer and no row lies along it for a repeater, so the fix is its route (a layer range for the south nets at global route), which the ECO does not give: routed again globally in a probe, it went up the channel on M5, not over the bank on M7. The strip between the banks' north edges and the prefix SRAMs is the top's narrowest routing passage: rounds of about 500 repair cells stalled there, and the fourth round passed only as 17 hand-placed buffers with the strip kept free; its cause, a floorplan and placement that leave the strip no spare tracks, is still to be fixed (design review row 24). The tree stage still balances on estimated wires (design review row 23), and each ECO round reroutes the whole top (about an hour at 8 threads). The make-built top's hold margin at FF is +0.3 ps.
 * The recorded top's open sign-off rows: 9 slew misses at SS (electrical), IR, and the bank's IR (levels). Three of the slew misses are the south AHB data nets hwdata[0], [3] and [4], which the router took up the rowless lower channel on M5 (168 um, 41 to 45 fF) to their first buffer in the spine; no ECO edit reaches them, and the fix is a layer range for the south nets or rows in that channel. The other six sit on broadcast nets driven by the repairs' own BUFx2 and BUFx3 repeaters (runs/closure.rst, Fourth ECO round).
 * The top's IR drop at 3.22% against 1.9%. The drop analysis draws each bank's whole current at the middle of its M6 straps, so one M7 strap pair above each bank's middle carries it; three grids have not closed it (runs/closure.rst, Where the top's drop lies).
 * The bank's IR drop at 0.90%. Denser M5 and wider macro straps lowered the drop on rebuilt grids but did not route, and row-end blockages broke the wells. An earlier note here said that the bank's global route trims its top layer (M6) as the top's did M7. A scratch build through global route refuted it: with M7 above at zero capacity, M6 kept the same 440,770 resources (the bus bands' blockages account for the rest), and with M5 on 1.8 um global route ended without overflow either way, so the dense grid's failure lies in detailed route's via stacks (runs/closure.rst).
