@@ -76,7 +76,7 @@ Closed:
 * The causes of the first pass's RTL-proof, scan-structure, LVS and DRC misses, the top's global-route overflow and 42-minute route, the south nets' slew, the shift-mode hold across hclk and clk, the bank's stalled route and the top's timing gap at global route, each with its fix in the flow (runs/closure.rst, design review rows 16 to 19).
 * The top that make builds, to GDS through its fourth ECO round and a whole sign-off run and the own checks (16c3ded): slack, clocks, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings, gate simulation, mutants and coverage pass, and so do both scan simulations, capture, MBIST through the TAP, the clock report (clock-pin slew within 60 ps at every corner), the floorplan and layout checks. The banks are merged into its GDS.
 * The capture procedure across clk and hclk (one domain per pulse), with its simulation.
-* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, 21 minutes on 093cb7d (1,272 s) beside a release run, and 17 minutes on 6c2433a (about 1,000 s) beside another.
+* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, 21 minutes on 093cb7d (1,272 s) beside a release run, 17 minutes on 6c2433a (about 1,000 s) beside another, and 11 minutes on ca05446 (634 s) alone.
 * Own checks on the top's fourth ECO round and the bank of 353f4ff: layout and floorplan checks of both levels, the clock report of both levels, scan shift through all 40 chains, capture one domain at a time, the RTL reset run and MBIST through the TAP pass (runs/own_checks.rst).
 
 Open:
