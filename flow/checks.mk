@@ -19,18 +19,28 @@ FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(
 # Every session runs even when an earlier one fails, and the summary is printed before the exit status.
 flat-timing:
 	mkdir -p $(FLAT_OUT)
-	rm -f $(FLAT_OUT)/*.summary
+	rm -f $(FLAT_OUT)/*.summary $(FLAT_OUT)/*.reference
 	status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_JOBS) -k \
 	  $(addprefix flat-session.,$(FLAT_SESSIONS)) || status=1; \
 	cat $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(subst .,_,$(session)).summary); \
 	exit $$status
 
+# $(call flat_session,VIEW.MODE.CORNER)
+flat_session = cd $(ATTN_ROOT) && LEVEL=$(word 1,$(subst ., ,$(1))) MODE=$(word 2,$(subst ., ,$(1))) \
+  CORNER=$(word 3,$(subst ., ,$(1))) CLOCKS=$(FLAT_CLOCKS) OUT=$(FLAT_OUT) VARS=$(TOP_VARS) BANK_VARS=$(BANK_VARS) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) BANK_NETLIST=$(BANK_NETLIST) BANK_SPEF=$(BANK_SPEF) \
+  sta -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT_OUT)/$(subst .,_,$(1)).log 2>&1
+
+# A flat session counts its port budgets from the registers that the top-alone session of its mode and corner
+# chose (flow/flat_timing.tcl, PORT BUDGETS' REFERENCE), so it runs after that one. The rule names its targets:
+# as a pattern rule it lost to the one below, which needs no prerequisite, and the sessions raced.
+FLAT_FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-session.flat.$(mode).$(corner)))
+$(FLAT_FLAT_SESSIONS): flat-session.flat.%: flat-session.attn_top.%
+	$(call flat_session,flat.$*)
+
 flat-session.%:
-	cd $(ATTN_ROOT) && LEVEL=$(word 1,$(subst ., ,$*)) MODE=$(word 2,$(subst ., ,$*)) CORNER=$(word 3,$(subst ., ,$*)) \
-	  CLOCKS=$(FLAT_CLOCKS) OUT=$(FLAT_OUT) VARS=$(TOP_VARS) BANK_VARS=$(BANK_VARS) \
-	  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) BANK_NETLIST=$(BANK_NETLIST) BANK_SPEF=$(BANK_SPEF) \
-	  sta -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT_OUT)/$(subst .,_,$*).log 2>&1
+	$(call flat_session,$*)
 
 # LAYOUT
 TOP_FINAL_ODB  ?= $(TOP_DONE)/6_final.odb

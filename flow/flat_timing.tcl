@@ -79,7 +79,74 @@ if {$level eq "flat"} {
 # that mean is taken over the registers of both levels. CLOCKS=ideal times a database without a tree.
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
-read_sdc constraints/[expr {$level eq "attn_bank" ? "attn_bank" : "attn_top"}]_$mode.sdc
+
+# PORT BUDGETS' REFERENCE
+# The SDC counts each port budget from the register nearest its clock's mean arrival (at_mean_arrival, which the
+# SDC sources from sign-off's helpers). Sign-off's top run, and the top alone here, leave hardened blocks out of
+# that mean, so the top's reference is one of its own registers. Flat, every register inside the banks would join
+# the mean and move the reference: at fast, in func, to a bank register 99 ps ahead of the top's registers, which
+# read as 599 hold misses at the top's input ports that the top's budgets do not have. The top-alone session of
+# each mode and corner records the register that each call chose (OUT/attn_top_MODE_CORNER.reference), and the
+# flat session replays them call by call, so that flat timing holds the ports to the top's own budgets and adds
+# only what the banks' insides change. The flat session fails without the record or on a call it does not match.
+set reference_file $::env(OUT)/attn_top_${mode}_${corner}.reference
+set ::reference_calls {}
+set ::reference_index 0
+if {$level eq "flat"} {
+  if {![file exists $reference_file]} {
+    say "FAILED: no $reference_file; run the attn_top session of $mode $corner first"
+    exit 1
+  }
+  set file [open $reference_file]
+  foreach line [split [string trim [read $file]] \n] { lappend ::reference_calls [split $line] }
+  close $file
+  if {![llength $::reference_calls]} {
+    say "FAILED: $reference_file names no reference register"
+    exit 1
+  }
+}
+proc replace_at_mean_arrival {command code result op} {
+  if {[file normalize [lindex $command end]] ne "/opt/signoff/sdc.tcl"} return
+  if {[info commands ::signoff_at_mean_arrival] ne ""} { rename ::signoff_at_mean_arrival "" }
+  rename ::at_mean_arrival ::signoff_at_mean_arrival
+  if {$::level eq "attn_top"} {
+    proc ::at_mean_arrival {clock} {
+      set words [::signoff_at_mean_arrival $clock]
+      set at [lsearch -exact $words -reference_pin]
+      set pin [expr {$at < 0 ? "none" : [get_full_name [lindex $words $at+1]]}]
+      lappend ::reference_calls [list $clock $pin]
+      return $words
+    }
+  } elseif {$::level eq "flat"} {
+    proc ::at_mean_arrival {clock} {
+      lassign [lindex $::reference_calls $::reference_index] recorded pin
+      incr ::reference_index
+      if {$recorded ne $clock} {
+        error "call $::reference_index of at_mean_arrival is for $clock, the top's record names '$recorded'"
+      }
+      if {$pin eq "none"} { return [list -clock $clock] }
+      return [list -clock $clock -reference_pin [get_pins $pin]]
+    }
+  } else {
+    rename ::signoff_at_mean_arrival ::at_mean_arrival
+  }
+}
+trace add execution source leave replace_at_mean_arrival
+if {[catch {read_sdc constraints/[expr {$level eq "attn_bank" ? "attn_bank" : "attn_top"}]_$mode.sdc} message]} {
+  say "FAILED: reading the SDC: $message"
+  exit 1
+}
+trace remove execution source leave replace_at_mean_arrival
+if {$level eq "attn_top"} {
+  set file [open $reference_file w]
+  foreach call $::reference_calls { puts $file [join $call] }
+  close $file
+}
+if {$level eq "flat" && $::reference_index != [llength $::reference_calls]} {
+  say "FAILED: the SDC made $::reference_index calls of at_mean_arrival, the top's record [llength $::reference_calls]"
+  exit 1
+}
+foreach call $::reference_calls { say "port budgets of [lindex $call 0] count from [lindex $call 1]" }
 if {$propagated} { set_propagated_clock [all_clocks] }
 
 # The top cuts setup to the banks' scan_in pins in func and mbist. Flat, those are hierarchical pins and no

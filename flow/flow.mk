@@ -52,7 +52,7 @@ ECO_FILES = $(ATTN_ROOT)/flow/eco.tcl $(sort $(wildcard $(ATTN_ROOT)/constraints
 staged = $(STAMP) make $(STAMPS)/$(1) $(2) "$(STAMP_KEY)" $(3) -- sh -c $(4)
 
 .PHONY: flow-bank-synth flow-bank-floorplan flow-bank-gp flow-bank-place flow-bank-cts flow-bank-route \
-        flow-bank-final flow-bank-eco flow-bank-early-views flow-bank-abstract flow-bank-signoff-views flow-top-signoff-db flow-top-synth flow-top-place flow-top-cts flow-top-route flow-top-final flow-top-eco \
+        flow-bank-final flow-bank-eco flow-bank-early-views flow-bank-abstract flow-bank-edge-views flow-bank-signoff-views flow-top-signoff-db flow-top-synth flow-top-place flow-top-cts flow-top-route flow-top-final flow-top-eco \
         ci-flow flow-check power-sources-check clock-check flow-images flow-clean
 
 # BANK
@@ -107,6 +107,21 @@ flow-bank-abstract: flow-bank-eco
 	    SDC=constraints/attn_bank_views.sdc OUT=$(BANK_VIEWS),write_abstract.tcl) || exit 1; \
 	done
 
+# The bank's views at an input edge, which the top's ECO rounds marked ':edge' read (flow/write_edge_views.tcl).
+BANK_EDGE_VIEWS = $(FLOW_BUILD)/attn_bank/abstract_edge
+BANK_EDGE_PS    = 150
+flow-bank-edge-views: flow-bank-eco
+	$(STAMP) make $(STAMPS)/bank_edge_views $(BANK_EDGE_VIEWS)/attn_bank_fast.lib "$(STAMP_KEY) edge=$(BANK_EDGE_PS)" \
+	  $(BANK_FINAL) $(BANK_DONE)/6_final.spef $(ATTN_ROOT)/flow/write_edge_views.tcl \
+	  $(ATTN_ROOT)/flow/limit_view_inputs.py \
+	  $(ATTN_ROOT)/constraints/attn_bank_views.sdc $(ATTN_ROOT)/constraints/attn_bank_common.sdc -- sh -c '\
+	  for corner in slow fast; do \
+	    $(call openroad,ABSTRACT_CORNER=$$corner VARS=$(BANK_VARS) ODB=$(BANK_FINAL) SPEF=$(BANK_DONE)/6_final.spef \
+	      EDGE_PS=$(BANK_EDGE_PS) ATTN_ROOT=$(ATTN_ROOT) OUT=$(BANK_EDGE_VIEWS),write_edge_views.tcl) || exit 1; \
+	    python3 $(ATTN_ROOT)/flow/limit_view_inputs.py $(BANK_EDGE_PS) $(BANK_EDGE_VIEWS)/attn_bank_$${corner}_model.lib \
+	      $(BANK_EDGE_VIEWS)/attn_bank_$$corner.lib || exit 1; \
+	  done'
+
 # TOP
 flow-top-synth: flow-bank-early-views
 	$(ORFS_TOP) BANK_VIEWS=$(BANK_EARLY_VIEWS) synth
@@ -136,20 +151,37 @@ flow-top-final: flow-top-route
 # (flow/attn_top/) edits the last round's database, timed with its SDC (constraints/) on the flow's extraction in
 # the first round and on a fresh one after. A round with no edit listed is skipped; with none at all the variant
 # is a copy of the routed top.
+# A round whose entry ends in ':edge' reads the bank's edge views (flow-bank-edge-views) in place of the views
+# the top was built with, so that its repairs hold every net into a bank pin to BANK_EDGE_PS. Its vars file sources
+# the top's and swaps the two views at run time: the top's vars.tcl is written again at every make and its content
+# follows make's command line, so a copy of it would change a round's inputs with no change to the round.
 TOP_ECO_ROUNDS = eco.txt:attn_top_func.sdc eco_2.txt:attn_top_shift.sdc eco_3.txt:attn_top_flow.sdc \
-  eco_4.txt:attn_top_shift.sdc eco_5.txt:attn_top_func.sdc
-top_eco = $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ECO_ROUTE_TCL=flow/attn_top/route_layers.tcl \
+  eco_4.txt:attn_top_shift.sdc eco_5.txt:attn_top_func.sdc eco_6.txt:attn_top_flow.sdc:edge
+top_eco = $(call openroad,NUM_CORES=$(FLOW_CORES) ECO_ROUTE_TCL=flow/attn_top/route_layers.tcl \
   ECO_PLACE_ARGS="-max_displacement {3200 640}" $(1),eco.tcl)
-flow-top-eco: flow-top-final
+TOP_EDGE_VARS = $(FLOW_BUILD)/attn_top/eco_edge_vars.tcl
+EDGE_LIBS     = $(addprefix $(BANK_EDGE_VIEWS)/,attn_bank_slow.lib attn_bank_fast.lib)
+flow-top-eco: flow-top-final flow-bank-edge-views
 	mkdir -p $(TOP_ECO)
 	cmp -s $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/round0.odb || cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/round0.odb
+	printf '%s\n' '# Written by flow/flow.mk (flow-top-eco): the top'"'"'s vars with the bank'"'"'s edge views in place of its views.' \
+	  'source $(TOP_VARS)' \
+	  'foreach {name corner} {SLOW_LIB_FILES slow FAST_LIB_FILES fast} {' \
+	  '  set view $(BANK_VIEWS)/attn_bank_$$corner.lib' \
+	  '  if {[lsearch -exact $$::env($$name) $$view] < 0} { error "$$name does not name $$view" }' \
+	  '  set ::env($$name) [lreplace $$::env($$name) [lsearch -exact $$::env($$name) $$view] \' \
+	  '    [lsearch -exact $$::env($$name) $$view] $(BANK_EDGE_VIEWS)/attn_bank_$$corner.lib]' \
+	  '}' > $(TOP_EDGE_VARS).new
+	cmp -s $(TOP_EDGE_VARS).new $(TOP_EDGE_VARS) && rm $(TOP_EDGE_VARS).new || mv $(TOP_EDGE_VARS).new $(TOP_EDGE_VARS)
 	round=0; edited=0; \
 	for entry in $(TOP_ECO_ROUNDS); do \
-	  list=flow/attn_top/$${entry%%:*}; sdc=constraints/$${entry##*:}; next=$$((round + 1)); \
+	  list=flow/attn_top/$${entry%%:*}; rest=$${entry#*:}; sdc=constraints/$${rest%%:*}; next=$$((round + 1)); \
+	  vars=$(TOP_VARS); views=; \
+	  case $$rest in *:edge) vars=$(TOP_EDGE_VARS); views="$(TOP_EDGE_VARS) $(EDGE_LIBS)";; *:*) echo "bad entry $$entry"; exit 1;; esac; \
 	  if grep -q '^[[:space:]]*[^#[:space:]]' $(ATTN_ROOT)/$$list; then \
 	    spef=; prefix=eco$$next; \
 	    if [ $$round -eq 0 ]; then spef=$(TOP_RESULTS)/6_final.spef; prefix=eco; fi; \
-	    inputs="$(TOP_ECO)/round$$round.odb $$spef $(ATTN_ROOT)/$$list $(ECO_FILES) $(ATTN_ROOT)/flow/attn_top/route_layers.tcl"; \
+	    inputs="$(TOP_ECO)/round$$round.odb $$spef $(ATTN_ROOT)/$$list $(ECO_FILES) $(ATTN_ROOT)/flow/attn_top/route_layers.tcl $$views"; \
 	    key="$(STAMP_KEY) round=$$next sdc=$$sdc prefix=$$prefix"; \
 	    if $(STAMP) same $(STAMPS)/top_eco_round$$next $(TOP_ECO)/round$$next.odb "$$key" $$inputs; then \
 	      echo "stamp: ECO round $$next kept (inputs unchanged)"; \
@@ -158,7 +190,7 @@ flow-top-eco: flow-top-final
 	      $(STAMP) write $(STAMPS)/top_eco_round$$next $(TOP_ECO)/round$$next.odb "$$key" $$inputs || exit 1; \
 	    else \
 	      rm -f $(STAMPS)/top_eco_round$$next; \
-	      $(call top_eco,ODB=$(TOP_ECO)/round$$round.odb ECO_FIXES=$$list ECO_SDC=$$sdc ECO_SPEF=$$spef ECO_PREFIX=$$prefix \
+	      $(call top_eco,VARS=$$vars ODB=$(TOP_ECO)/round$$round.odb ECO_FIXES=$$list ECO_SDC=$$sdc ECO_SPEF=$$spef ECO_PREFIX=$$prefix \
 	        OUT_ODB=$(TOP_ECO)/round$$next.odb) || exit 1; \
 	      $(STAMP) write $(STAMPS)/top_eco_round$$next $(TOP_ECO)/round$$next.odb "$$key" $$inputs || exit 1; \
 	    fi; \
@@ -187,14 +219,19 @@ flow-top-eco: flow-top-final
 # analysis joins a block to each supply pin shape at one point, which for the bank's 165 um straps lay at the
 # bank's middle (runs/closure.rst, The bank's supply pins in the top's drop analysis). The cut
 # abstract, with the bank's timing views beside it, is the one that sign-off names and the hand-off views carry.
+# Those timing views carry max_transition BANK_INPUT_SLEW_PS on every input (flow/limit_view_inputs.py), so that
+# sign-off's electrical check judges the edges that top nets bring to bank pins: each input pin of the bank drives
+# its first cell over a wire of a few fF (1.4 ps more slew there on the slowest pin of the fifth round), and those
+# cells' Liberty limit is 320 ps. The top's ECO repairs aim lower, at BANK_EDGE_PS.
+BANK_INPUT_SLEW_PS = 300
 BANK_SIGNOFF_VIEWS = $(FLOW_BUILD)/attn_bank/abstract_signoff
 TOP_SIGNOFF_ODB    = $(TOP_ECO)/6_final_signoff.odb
 flow-bank-signoff-views: flow-bank-abstract
 	mkdir -p $(BANK_SIGNOFF_VIEWS)
 	python3 $(ATTN_ROOT)/flow/split_supply_pins.py 5.4 $(BANK_VIEWS)/attn_bank.lef $(BANK_SIGNOFF_VIEWS)/attn_bank.lef
 	for corner in slow typical fast; do \
-	  cmp -s $(BANK_VIEWS)/attn_bank_$$corner.lib $(BANK_SIGNOFF_VIEWS)/attn_bank_$$corner.lib \
-	    || cp $(BANK_VIEWS)/attn_bank_$$corner.lib $(BANK_SIGNOFF_VIEWS)/ || exit 1; \
+	  python3 $(ATTN_ROOT)/flow/limit_view_inputs.py $(BANK_INPUT_SLEW_PS) $(BANK_VIEWS)/attn_bank_$$corner.lib \
+	    $(BANK_SIGNOFF_VIEWS)/attn_bank_$$corner.lib || exit 1; \
 	done
 
 flow-top-signoff-db: flow-top-eco flow-bank-signoff-views
