@@ -108,10 +108,10 @@ The plan was reviewed against the specification before design work started. Each
      - hclk's registers are brought to clk's mean by delay buffers ahead of hclk's tree (CTS_ALIGN_CLOCKS, flow/cts_post.tcl); the flow's SDC keeps the hold relation between the two clocks so that repair fixes what remains. In func the clocks stay asynchronous and the AHB budgets count from hclk's own mean.
      - hclk registers' mean 519 ps against clk's 525 ps after the tree (slow, placement parasitics), sign-off's shift-mode hold (runs/closure.rst)
    * - 20
-     - The bank's timing views give each input one scalar setup and hold constraint, written with no driver on the ports, that is at an ideal edge. A top net that reaches a bank pin with a slow edge (the query_data broadcasts to banks 1 and 3, 248 ps at SS) costs more inside the bank than the view shows (a view written at a 250 ps input edge raises the setup constraints by up to 52 ps), so the top passes its own timing while flat timing across the boundary misses by up to 92 ps.
+     - The bank's timing views give each input one scalar setup and hold constraint, written with no driver on the ports, that is at an ideal edge, and they carry no slew limit on their inputs. A top net that reaches a bank pin with a slow edge costs more inside the bank than the view shows, and nothing that times the top with the views sees that edge: on the make-built top's fifth round 509 of 2,540 bank input pins saw more than 320 ps at SS (bc_v_data[25] into bank 0: 1,225 ps, one INVx6 driving all four banks on 95 fF), flat timing counted 589 pins inside the banks over their Liberty limit, and setup across the boundary missed by 61 ps. Besides, write_timing_model leaves the SDC's derates out: the slow view's setup constraint at query_data[66] (-44.66 ps) is the bank's own path at nominal delay, short of sign-off's 5% OCV by about 25 ps.
      - medium
-     - Open. The slow view is to be written at the largest input edge that the top is held to, with the top's nets into bank pins held to that edge (a max_transition on each input pin of the views, so that the top's repairs and sign-off's electrical check both see it); the fast view stays at an ideal edge, the pessimistic side for hold. Both need the bank's views and the top rebuilt. The views carry no slew limit on their inputs today: on the make-built top, 1,275 of 2,536 bank input pins see more than 200 ps at SS, up to 1,333 ps on bc_v_data[25], and flat timing counts 605 pins over their limit inside the banks against 13 for the top alone. An ECO round can hold them with a design-wide limit ('slew', flow/eco.tcl): 958 buffers in 601 nets on that top, not yet routed.
-     - Flat timing (make flat-timing) on the top's fourth ECO round: setup -91.9 ps at 8 endpoints against +3.3 ps for the top alone (runs/closure.rst, Fourth ECO round); flat slew counts and our probe of the bank pins' edges on the make-built top (runs/closure.rst, The make-built top, fourth pass)
+     - The hand-off and sign-off views give every bank input max_transition 300 ps (flow/limit_view_inputs.py; the first cells' Liberty limit is 320 ps), so sign-off's electrical check judges the edges. The top's ECO rounds 6 and 7 time with edge views (flow/write_edge_views.tcl: the slow view at a 150 ps input edge, both with max_transition 150 ps) and repair the nets into bank pins to that edge. Open: views whose constraints carry the derates, written from the bank's own timing of each input, and the repairs of the top held to them.
+     - Sign-off's electrical check with the limited views: 601 pins over 300 ps at SS on the fifth round (up to 1.225 ns), none on the sixth (285 ps at worst, our session); flat timing of rounds 5 and 6 (runs/closure.rst, The make-built top, seventh pass); the probe of the view's constraint against the bank's own path
    * - 21
      - An ECO round ran its named edits (taps, splits, buffers by name) ahead of its repairs, in one session on one extraction. A named edit leaves its new and changed nets without parasitics, and the repairs after it timed them with no wire: round 2's split of the 200 um clock net to bank 3 made that bank's clock read about 100 ps early, hold repair started from -84.5 ps where the extraction read -14.1 ps, and it added 1,509 hold buffers on the make-built top.
      - high
@@ -147,3 +147,8 @@ The plan was reviewed against the specification before design work started. Each
      - high
      - Open. In the bank's grid: put a strap pair that a band edge cuts back clear of the band (the VSS strap above its VDD partner, as a pin), and keep M5 straps at the edges of a halo between close macros; then the regfiles' own nodes in bands 4 and 5 are the worst (0.71%), so their place relative to the bands is the next cause. Each needs the bank built again and the top built on its new views.
      - Probes with sign-off's ir check on copies of the bank's final database with the straps added by script: 0.904% and 0.834% as built; 0.706% and 0.651% with one more M5 pair in the gap and the VSS strap put back as a pin, VSS nodes over 0.5% from about 4,400 to 32 (runs/closure.rst, Where the bank's drop lies)
+   * - 28
+     - Flat timing read the SDC's port budgets against the register nearest the mean clock arrival of all registers, the banks' included, while sign-off's top run and the top alone leave hardened blocks out of that mean. Flat, the reference moved to a bank register 99 ps ahead of the top's port registers at FF, and the top's input-port registers read 599 hold misses (-31.1 ps) that the top's own budgets do not have.
+     - medium
+     - The top-alone session records the register that each at_mean_arrival call chose, and the flat session of the same mode and corner replays them call by call (flow/flat_timing.tcl), so that flat timing holds the ports to the top's own budgets and adds only what the banks' insides change. flow/checks.mk runs the flat session after the top-alone one; the flat session fails without the record or on a call that the record does not match.
+     - Flat timing of the fifth round: hold at FF from -31.1 ps at 599 endpoints to -4.9 ps at 43, all across a bank's boundary (runs/closure.rst, The make-built top, seventh pass); both failure cases seen

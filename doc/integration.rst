@@ -141,7 +141,7 @@ M9     vertical   2.0      1.0       6.25          whole die, the bump landing l
 
 Each bank brings its supply out as 21 VDD and 20 VSS M6 straps (0.288 um on a 5.4 um pitch, outside the bands), which the top's M7 straps cross. In the hand-off abstract each strap is cut into 5.4 um pieces (``flow/split_supply_pins.py``): the same metal in more and shorter shapes, so that a drop analysis that joins a block to each supply shape at one point draws the bank's current along its straps, as the bank draws it, and not at their middles. A cluster's drop analysis of the unit should use that abstract, or one of its own with the same property. The prefix SRAMs connect through M4 and M5.
 
-The specification's static drop limit of 3% at 1.25 times the peak workload's power is split as 1.9% at the top and 0.5% in the bank (``doc/plan.rst``, Budgets). The top meets its share: 1.37% on VDD and 1.02% on VSS (its sign-off at fd74748, on the database read with the cut abstract; with the whole straps it read 3.22% and 3.17%, since each bank's current then entered at the straps' middles). That figure takes each bank's own grid as ideal between its pieces, so it is an estimate where a bank's current is not spread along its straps (``doc/design_review.rst``, row 25). The bank's share is not met: 0.90% on VDD and 0.83% on VSS at 85.1 mW (its sign-off at 353f4ff). Sign-off's power for the whole unit over the workload's peak window is 392.6 mW (``runs/signoff.csv``), an estimate, because the SRAMs have typical views only (``runs/power_window.rst``).
+The specification's static drop limit of 3% at 1.25 times the peak workload's power is split as 1.9% at the top and 0.5% in the bank (``doc/plan.rst``, Budgets). The top meets its share: 1.18% on VDD and 1.00% on VSS (its sign-off on the tree of a9ac792, sixth ECO round, on the database read with the cut abstract; 1.37% and 1.02% on the fifth round at fd74748; with the whole straps it read 3.22% and 3.17%, since each bank's current then entered at the straps' middles). That figure takes each bank's own grid as ideal between its pieces, so it is an estimate where a bank's current is not spread along its straps (``doc/design_review.rst``, row 25). The bank's share is not met: 0.90% on VDD and 0.83% on VSS at 85.1 mW (its sign-off at 353f4ff). Sign-off's power for the whole unit over the workload's peak window is 393.1 mW (``runs/signoff.csv``), an estimate, because the SRAMs have typical views only (``runs/power_window.rst``).
 
 Clocks and port timing
 ----------------------
@@ -159,18 +159,18 @@ The three clocks are asynchronous in func and mbist. In shift, clk and hclk come
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are from ``flow/clock_report.tcl`` on the final database of the top that make builds (its fifth ECO round, ``make clock-check`` at fd74748, the same as on its fourth at 16c3ded, ``runs/closure.rst``), with the flow's extraction and ``constraints/attn_top_func.sdc``. They rest on the SRAMs' typical-only views and the banks' views, so they are estimates. The banks' registers are inside their views, so the first row counts the top's registers only. The TT and FF columns give the mean, or the range for the pins.
+The figures below are from ``flow/clock_report.tcl`` on the final database of the top that make builds (its sixth ECO round, ``make clock-check`` on the tree of a9ac792, ``runs/closure.rst``), with the flow's extraction and ``constraints/attn_top_func.sdc``. They rest on the SRAMs' typical-only views and the banks' views, so they are estimates. The banks' registers are inside their views, so the first row counts the top's registers only. The TT and FF columns give the mean, or the range for the pins.
 
 ========================= ======= ========================= ========== ==========
 Sinks                     Count   SS min / mean / max, ps   TT, ps     FF, ps
 ========================= ======= ========================= ========== ==========
-clk, top registers        5,836   541.9 / 604.6 / 658.6     468.5      391.3
-clk, bank clock pins      4       237.4 to 321.9            180 to 256 147 to 217
-hclk, registers           64      480.9 / 493.8 / 520.6     357.0      277.2
-tck, registers            97      184.1 / 200.9 / 226.8     162.2      142.1
+clk, top registers        5,836   545.2 / 605.7 / 660.2     469.5      392.3
+clk, bank clock pins      4       237.3 to 313.9            180 to 249 147 to 210
+hclk, registers           64      483.1 / 496.0 / 523.6     358.7      278.6
+tck, registers            97      190.3 / 207.9 / 235.4     168.3      147.7
 ========================= ======= ========================= ========== ==========
 
-The clk skew of the top's registers is 116.7 ps at SS: the clock-gated registers (mean 601.8 ps) and the ungated ones (605.4 ps) agree within 4 ps on average after the ECO's pads on the gated branch, and the lockup latches behind scan_in are hung on taps near the registers' mean, which sign-off's port-skew check holds to 50 ps (met at every corner). hclk's registers sit about 111 ps before clk's at SS: the tree stage aligned them on estimated wires, and the routed register tree came later. The banks' clock pins were placed for a register mean that the routed tree overran as well: with the view's clock tree paths added, three banks' registers sit about 82 to 99 ps before the top registers' mean at SS and bank 1's about 14 ps before it (taking the mean of the slow view's two clock tree paths, 268.7 ps). Clock-pin slew is within 60 ps at every pin and corner (at most 41.7 ps at TT and 49.0 ps at SS).
+The clk skew of the top's registers is 114.9 ps at SS: the clock-gated registers (mean 601.9 ps) and the ungated ones (606.9 ps) agree within 5 ps on average after the ECO's pads on the gated branch, and the lockup latches behind scan_in are hung on taps near the registers' mean, which sign-off's port-skew check holds to 50 ps (met at every corner). hclk's registers sit about 110 ps before clk's at SS: the tree stage aligned them on estimated wires, and the routed register tree came later. The banks' clock pins were placed for a register mean that the routed tree overran as well: with the view's clock tree paths added, three banks' registers sit about 88 to 100 ps before the top registers' mean at SS and bank 1's about 23 ps before it (taking the mean of the slow view's two clock tree paths, 268.7 ps). Clock-pin slew is at most 52.4 ps at TT, where sign-off holds it to 60 ps, and 60.0 ps at SS at one pin (u_prefix/ring_v_token[4]), over the project's 60 ps at the slow corner after the sixth round's reroute (49.0 ps on the fifth).
 
 The bank's clock tree appears in its Liberty views as a minimum and maximum clock tree path on clk (rise values, from ``attn_bank_<corner>.lib`` of the routed bank after its ECO):
 
@@ -276,7 +276,8 @@ Hand-off views
 The bank's abstract serves the top's flow and any hierarchical analysis of the unit:
 
 * ``attn_bank.lef`` is a CLASS BLOCK macro of 167.022 by 166.86 um. Its 938 signal pins are on M5 along the south edge (x 19.44 to 134.83 um in R0). VDD and VSS are its M6 straps; the hand-off copy (and sign-off's) has each strap cut into 5.4 um pieces, and the top's flow reads the whole straps, whose metal is the same (see Power). M1 to M5 are blocked whole, M6 is blocked except in the five bands, and every full-width blockage runs to the bank's edge, because a strip left open along the far edge let the top's router short to the bank's wires in the first pass.
-* ``attn_bank_slow.lib``, ``attn_bank_typical.lib`` and ``attn_bank_fast.lib`` are timing models at the SS, TT and FF corners given under Power. ``flow/write_abstract.tcl`` writes them from the routed bank after its ECO with its SPEF, one corner a session, because with several corners loaded every view takes the slow clock-to-output. They are written with ``constraints/attn_bank_views.sdc`` (func, 1 ns, 330 ps port budgets, scan_en and test_mode at 0, no port drivers). The clk pin carries the clock tree paths given above, which a top tree reads as the bank's insertion delay.
+* ``attn_bank_slow.lib``, ``attn_bank_typical.lib`` and ``attn_bank_fast.lib`` are timing models at the SS, TT and FF corners given under Power. ``flow/write_abstract.tcl`` writes them from the routed bank after its ECO with its SPEF, one corner a session, because with several corners loaded every view takes the slow clock-to-output. They are written with ``constraints/attn_bank_views.sdc`` (func, 1 ns, 330 ps port budgets, scan_en and test_mode at 0, no port drivers). The clk pin carries the clock tree paths given above, which a top tree reads as the bank's insertion delay. The hand-off copies (and sign-off's) give every input pin a max_transition of 300 ps (``flow/limit_view_inputs.py``): each input drives the bank's first cell over a few fF, and those cells' Liberty limit is 320 ps, so a net that reaches a bank pin must bring an edge of at most 300 ps at every corner, which the top's sign-off now judges. Two limits of these models: their setup and hold constraints are taken at an ideal input edge, and without the SDC's 5% derates, since write_timing_model leaves derates out, so each input's constraints are short of sign-off's OCV by about 5% of the path into the bank and of the bank's clock insertion (about 25 ps on the query_data pins at SS; ``runs/closure.rst``, The make-built top, seventh pass). A cluster that times the unit with them should keep that margin on the bank's inputs or time it flat.
+* ``build/flow/attn_bank/abstract_edge`` holds the slow model written with a 150 ps edge on every data input and the fast model at an ideal edge, both with max_transition 150 ps on every input (``flow/write_edge_views.tcl``). The top's ECO rounds 6 and 7 time with them, so that their repairs hold the nets into bank pins to 150 ps; they are not part of the hand-off.
 * The bank's GDS is the ECO variant's ``6_final.gds``, which the top's flow merges as ``ADDITIONAL_GDS``. The SRAM cells in both levels' GDS are empty, because the kit's SRAM macros have no layout.
 
 The top reads the routed bank's views from placement on and the placed bank's views only for synthesis and CI's early checks (``flow/flow.mk``).
@@ -285,9 +286,9 @@ Open items and estimates
 ------------------------
 
 * The SRAM macros have typical Liberty only, so sign-off derates them by 10% and all timing figures are estimates.
-* The top that make builds (final database: its fifth ECO round) ended SIGNOFF OPEN at fd74748 with levels its only open row, because the bank's own run is open on IR: slack, clocks, electrical and IR pass (setup +8.3 ps at SS, hold +0.3 ps at FF, worst slew 0.315 ns against 0.32 ns, drop 1.37% and 1.02%). An earlier top, built stage by stage from an older placement with four ECO rounds, ended SIGNOFF OPEN at 88c08bf, but make cannot rebuild it, so the views are not of it.
-* Flat timing across the banks' boundary misses (setup -61.2 ps at slow and hold -4.9 ps across the boundary at fast on the make-built top, ``runs/closure.rst``). The banks' views carry no slew limit on their inputs, so nets into bank pins were never repaired for slew: 1,275 of 2,536 bank input pins see more than 200 ps at SS, up to 1,333 ps, and the bank's views, which count an ideal edge, under-read what that costs inside the bank (590 pins inside the banks over their limit, flat). A cluster that times the unit with these views should keep a margin on the bank's input ports or time it flat.
-* The top's M6 straps run through the bank bands and its router may use them, which leaves 28% of the M6 tracks over a bank to the cluster against the specification's third. Dropping the top's M6 straps over the banks and blocking the bands in the top's route would restore the third, at some cost to the top's IR drop (1.37% against 1.9%).
+* The top that make builds (final database: its sixth ECO round) is not signed off: slack misses by 6.3 ps of setup at SS (u_dispatch/query_data[66] into bank 3) and 2.7 ps of hold at FF in shift (0.8 ps in func), and electrical by 9 slews at SS up to 0.467 ns on the round's own repeaters; the bank's input pins pass the views' 300 ps limit (285 ps at worst). Its fifth round passed both with views that had no input limit, while its nets reached bank pins with edges of up to 1.225 ns. A seventh round with the repairs was listed and not routed in this pass. An earlier top, built stage by stage from an older placement with four ECO rounds, ended SIGNOFF OPEN at 88c08bf, but make cannot rebuild it, so the views are not of it.
+* Flat timing across the banks' boundary misses on the sixth round (setup -48.3 ps at slow on the query_data broadcasts into bank 3, hold -7.6 ps at fast on paths out of the banks), though no pin inside the banks is over its slew limit now. Most of the setup gap is the views' missing derates (see Hand-off views); a cluster that times the unit with these views should keep about 5% of the bank's insertion and input paths as margin on the bank's inputs, or time it flat.
+* The top's M6 straps run through the bank bands and its router may use them, which leaves 28% of the M6 tracks over a bank to the cluster against the specification's third. Dropping the top's M6 straps over the banks and blocking the bands in the top's route would restore the third, at some cost to the top's IR drop (1.18% against 1.9%).
 * Pin positions are chosen by the flow in each run and are not fixed by script.
 * No abstract or timing model of ``attn_top`` itself is written. A cluster that places the unit as a block needs one, written from the final top as ``flow/write_abstract.tcl`` writes the bank's.
 
@@ -298,29 +299,32 @@ Row                   Figure and state
 ===================== =====================================================================================
 attn_bank:ir          0.90% on VDD and 0.83% on VSS against 0.5%, at 85.1 mW (third ECO)
 attn_top:levels       the bank's own run is open
+attn_top:slack        setup -6.3 ps at SS, hold -0.8 ps at FF in func and -2.7 ps in shift (sixth ECO round)
+attn_top:electrical   9 slews at SS up to 0.467 ns on the sixth round's repeaters
 ===================== =====================================================================================
 
 Figures of the final run
 ------------------------
 
-The values below come from the bank of 353f4ff (its third ECO), the top that make builds (its fifth ECO round), and their sign-off runs (the top's at fd74748, on its sign-off database). Neither level is signed off, so they are the latest figures rather than release figures.
+The values below come from the bank of 353f4ff (its third ECO), the top that make builds (its sixth ECO round), and their sign-off runs (the top's on the tree of a9ac792, on its sign-off database). Neither level is signed off, so they are the latest figures rather than release figures.
 
 =========================================================== ================================ ===============================
 Figure                                                      Value                            Source
 =========================================================== ================================ ===============================
-clk insertion of the top registers, min / mean / max, SS    541.9 / 604.6 / 658.6 ps          clock_report, slow
-clk insertion of the top registers, mean, TT and FF         468.5 ps and 391.3 ps             clock_report, typical and fast
-clk skew of the top registers, SS                           116.7 ps                          clock_report, slow
-Bank clock-pin arrivals, SS                                 237.4 to 321.9 ps                 clock_report, slow
-hclk insertion, mean, SS                                    493.8 ps (skew 39.7 ps)           clock_report, slow
-tck insertion, mean, SS                                     200.9 ps (skew 42.7 ps)           clock_report, slow
-Worst setup and hold, top                                   +8.3 ps (SS), +0.3 ps (FF)        top sign-off
-Static IR drop, top and bank, VDD and VSS                   top 1.37% and 1.02% (estimate),   sign-off of each level
+clk insertion of the top registers, min / mean / max, SS    545.2 / 605.7 / 660.2 ps          clock_report, slow
+clk insertion of the top registers, mean, TT and FF         469.5 ps and 392.3 ps             clock_report, typical and fast
+clk skew of the top registers, SS                           114.9 ps                          clock_report, slow
+Bank clock-pin arrivals, SS                                 237.3 to 313.9 ps                 clock_report, slow
+hclk insertion, mean, SS                                    496.0 ps (skew 40.5 ps)           clock_report, slow
+tck insertion, mean, SS                                     207.9 ps (skew 45.1 ps)           clock_report, slow
+Worst setup and hold, top                                   -6.3 ps (SS), -2.7 ps (FF)        top sign-off
+Static IR drop, top and bank, VDD and VSS                   top 1.18% and 1.00% (estimate),   sign-off of each level
                                                             bank 0.90% and 0.83%
-Unit power in the peak window                               392.7 mW (estimate)               top sign-off
+Unit power in the peak window                               393.1 mW (estimate)               top sign-off
 Chain lengths                                               1,028 to 1,031 flops, 32 chains   scan-map
 MBIST cycles on the routed netlist                          5,149 from request to ready       make mbist-gate
-Sign-off verdict, attn_bank and attn_top                    OPEN (IR) and OPEN (levels)       sign-off of each level
+Sign-off verdict, attn_bank and attn_top                    OPEN (IR) and FAIL (slack,        sign-off of each level
+                                                            electrical; levels open)
 =========================================================== ================================ ===============================
 
 Pin positions are in ``doc/test_pin_map.csv`` for the test pins and in the top's final database for the rest. The M6 tracks left free of the top's wires and straps in each band were not counted on the routed top.

@@ -126,3 +126,11 @@ The top that make builds
 ``make -k own-checks`` and ``make scan-map`` at 16c3ded on the top's fourth ECO round: scan-map (doc/ unchanged), both scan simulations and the capture run, MBIST through the TAP (5,149 cycles), the RTL reset run, clock-check at both levels (the top's clock-pin slew at most 49.0 ps at slow and 41.7 ps at typical), flow-check and check-layout (49,498 cells, SLVT 11.5%) pass; reset-sim-gate misses on scan_out (the listed miss), and flat timing misses: setup -61.2 ps at slow across the banks' boundary (33 endpoints), hold -31.1 ps at fast on the top's input ports (-4.9 ps across the boundary), -25.6 ps at slow in shift on scan_in ports, and 590 pins over their slew limit at slow, almost all inside the banks. The top alone meets setup and hold in every mode with one slew miss (hwdata[0]'s first buffer). The figures are in runs/closure.rst (The make-built top, fifth pass).
 
 ``make -k own-checks`` and ``make scan-map`` at fd74748 on the top's fifth ECO round (the fourth with hwdata[0] routed again on M7): scan-map (doc/ unchanged), both scan simulations (8 bank chains and 32 top chains, 2,496 shift cycles) and the capture run, MBIST through the TAP (5,149 clk cycles, limit 20,000), the RTL reset run, clock-check at both levels (the top's clock-pin slew at most 41.7 ps at TT and 49.0 ps at SS), flow-check, check-layout (49,498 cells, SLVT 11.5%) and the power-sources check pass; reset-sim-gate keeps its listed scan_out miss, and flat timing fails as on the fourth round: setup -61.2 ps at slow across the banks' boundary (33 endpoints), hold -31.1 ps at fast (599, the top's input ports) and -4.9 ps across the boundary, shift hold -25.6 ps at slow (10) and -25.0 ps at fast (563), and 589 pins over their slew limit at slow, one fewer than before (hwdata[0]'s buffer); the top alone and the bank alone meet setup, hold and slew in every mode. The figures are in runs/closure.rst (The make-built top, sixth pass).
+
+``make scan-map`` and ``make -k own-checks`` on the top's sixth ECO round (the make-built top's final database from this pass; runs/closure.rst, The make-built top, seventh pass), with the flat session's port budgets now counted from the top's own reference registers: scan-map (doc/ unchanged), both scan simulations (8 bank chains, 32 top chains, 2,496 shift cycles) and the capture run, MBIST through the TAP (5,149 clk cycles, limit 20,000), the RTL reset run, flow-check, check-layout (51,605 cells, SLVT 11.5%) and the power-sources check pass. Three checks fail:
+
+* reset-sim-gate keeps its listed scan_out miss (20 of 32 chains);
+* clock-check: one clock pin over 60 ps at slow (u_prefix/ring_v_token[4], 60.0 ps; at most 52.4 ps at typical, where sign-off's clocks row judges it and passes), after the round's whole reroute; the fifth round read 49.0 ps at slow;
+* flat timing: setup -48.3 ps at slow (16 endpoints, the query_data broadcasts into bank 3), hold -7.6 ps at fast (26, paths out of the banks) and 9 pins over their slew limit at slow, all the top's own (the round's repeaters that sign-off's electrical row names); no pin inside the banks is over its limit (589 on the fifth round).
+
+The flat session now fails without the top-alone session's record of its reference registers, and on a call that the record does not name (both seen on the fifth round's netlists: "no .../attn_top_func_fast.reference", and "call 1 of at_mean_arrival is for clk, the top's record names 'hclk'"). flow/checks.mk names the flat sessions' targets in a static rule, since as a pattern rule it lost to the generic one and the flat shift session at slow raced its top-alone session in the first run. flow/limit_view_inputs.py was seen to fail on a view that already has a limit, a zero limit, a view with no input pin and a view in ns.
