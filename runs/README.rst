@@ -66,6 +66,6 @@ top, make-built, final   signoff    +8.3    0         +0.3     0         0      
 * flat_timing.rst: both levels timed flat with their own parasitics.
 * closure.rst: this pass, from the first sign-off runs' misses to the bank's ECO, the top's south nets, the top built with M7 whole and hclk aligned, its four ECO rounds, where its drop lies, the clean-checkout run, the make-built top's clock edits (second pass), its first whole sign-off (third pass) its third ECO round routed with its sign-off (fourth pass), its fourth round of hand-placed buffers with its sign-off (fifth pass), its fifth round (hwdata[0] on M7) with the sign-off database that reads the banks' supply pins in pieces (sixth pass), and flat timing's causes with the bank views' input limit and the sixth round that meets it (seventh pass).
 * power_window.rst: the workload's peak window that sign-off's power takes.
-* signoff_attn_bank.txt and signoff_attn_top.txt: the verdict lines of each level's whole sign-off run (the top as recorded); signoff_attn_top_make.txt: the same for the top that make builds (sixth ECO round on its sign-off database, the tree of a9ac792, written by flow/release_summary.py); release_attn_bank.txt and release_attn_top.txt: both levels' runs under the release bars, the bank's at def47a1 and the top's at fd74748 (flow/release_summary.py); release_1.0.rst: the release record.
+* signoff_attn_bank.txt and signoff_attn_top.txt: the verdict lines of each level's whole sign-off run (the top as recorded); signoff_attn_top_make.txt: the same for the top that make builds (sixth ECO round on its sign-off database, the tree of a9ac792, written by flow/release_summary.py); release_attn_bank.txt and release_attn_top.txt: both levels' runs under the release bars, the bank's at def47a1 and the top's on the tree of a9ac792 (flow/release_summary.py); release_1.0.rst: the release record.
 
 Pictures: attn_bank_place.png and attn_top_place.png (placed), attn_bank_route.png and attn_top_route.png (routed); macros blue, M6 bus bands green, pins red. The top's pictures are of the top that make builds (its placement, and its final database: the sixth ECO round, drawn on the tree of a9ac792), the bank's of the bank of 353f4ff.

@@ -89,7 +89,7 @@ Closed:
 * The causes of the first pass's RTL-proof, scan-structure, LVS and DRC misses, the top's global-route overflow and 42-minute route, the south nets' slew, the shift-mode hold across hclk and clk, the bank's stalled route and the top's timing gap at global route, each with its fix in the flow (runs/closure.rst, design review rows 16 to 19).
 * The top that make builds, to GDS through its sixth ECO round, with a whole sign-off run and the own checks (tree of a9ac792): clocks, IR, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings, gate simulation, mutants and coverage pass, and so do both scan simulations, capture, MBIST through the TAP, the floorplan and layout checks. The banks are merged into its GDS. Its IR figure is an estimate (design review row 25). No bank input pin sees more than 300 ps (285 ps at worst), against 1,225 ps on the fifth round.
 * The capture procedure across clk and hclk (one domain per pulse), with its simulation.
-* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, 21 minutes on 093cb7d (1,272 s) beside a release run, 17 minutes on 6c2433a (about 1,000 s) beside another, 11 minutes on ca05446 (634 s) alone, 12 minutes on d1b0062 (702 s) beside a release run, and 11 minutes on c9365d4 (660 s) alone.
+* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, 21 minutes on 093cb7d (1,272 s) beside a release run, 17 minutes on 6c2433a (about 1,000 s) beside another, 11 minutes on ca05446 (634 s) alone, 12 minutes on d1b0062 (702 s) beside a release run, and 11 minutes on c9365d4 (660 s) alone, and 13 minutes on 4493c9b (808 s) beside a release run.
 * Own checks on the top's sixth ECO round (tree of a9ac792) and the bank of 353f4ff: layout and floorplan checks of both levels, the bank's clock report, scan shift through all 40 chains, capture one domain at a time, the RTL reset run and MBIST through the TAP pass (runs/own_checks.rst).
 
 Open:
@@ -103,7 +103,7 @@ Open:
 * The tops carry about 13,000 (make-built) and 11,400 (recorded) hold buffers, a quarter of their routed cells: the scan_in paths to the lockup latches, the clock edits' and the ECO rounds' repairs, and hclk against clk in shift.
 * The top's M6 straps run through the bands left free over the banks, so the cluster gets about 28% of the M6 tracks over a bank in place of a third (doc/integration.rst).
 * The recorded top cannot be rebuilt by `make`: its placement came from an earlier commit (353f4ff). The make-built top was judged in the build of a clean checkout of 30134da taken on under the content stamps to a9ac792; the stamps of the bank's ECO and the top's first four ECO rounds were taken on without running (STAMP_ADOPT=1) after flow/eco.tcl gained edits that their lists do not use (the third and fourth rounds' databases were made by direct runs of eco.tcl with their committed lists at 8 threads), make ran the fifth and sixth rounds and the sign-off database itself, and the sixth round's stamp was taken on again after its vars file changed form (runs/closure.rst). No one-piece `make signoff` from an empty folder has been run at this commit (about nine hours).
-* Release 1.0 is not signed off. The release runs were made on the databases of this pass and the last ([runs/release_1.0.rst](runs/release_1.0.rst)): `make views` collected the hand-off views, and the release bars failed at both levels, the bank on IR alone (28 checks pass, def47a1) and the top on levels alone (29 pass, fd74748), which reads the bank's release run; both rows are in signoff/pending. The verdict lines are in [runs/release_attn_bank.txt](runs/release_attn_bank.txt) and [runs/release_attn_top.txt](runs/release_attn_top.txt). The build was taken on under stamps from a clean checkout of 30134da, not made in one piece from an empty folder at fd74748.
+* Release 1.0 is not signed off. The release run of the top was made on the tree of a9ac792 beside its sign-off run, and the bank's at def47a1 on the same bank ([runs/release_1.0.rst](runs/release_1.0.rst)): `make views` collected the hand-off views, and the release bars failed at both levels, the bank on IR alone (28 checks pass) and the top on slack, electrical and levels (27 pass); the verdict lines are in [runs/release_attn_bank.txt](runs/release_attn_bank.txt) and [runs/release_attn_top.txt](runs/release_attn_top.txt). The build was taken on under stamps from a clean checkout of 30134da, not made in one piece from an empty folder at a9ac792.
 
 Running it
 ----------
