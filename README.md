@@ -13,7 +13,7 @@ Status
 Neither level is signed off. The bank is open on its static IR drop (0.90% against 0.5%). The top that `make signoff` builds from this commit ends in its sixth ECO round and fails sign-off by small margins on slack (setup -6.3 ps, hold -2.7 ps) and electrical (9 slews on that round's own repeaters), besides levels. Its fifth round passed both, but with bank views that carried no limit on their inputs, while its nets reached bank pins with edges of up to 1.225 ns; the views now hold every bank input to 300 ps, which the fifth round fails on 601 pins and the sixth meets. This is the closure pass, which takes the misses of the first whole sign-off runs (commit 1b3367d) by cause; [runs/closure.rst](runs/closure.rst) records it. Bank figures come from commit 353f4ff (the bank built by the flow and the edits of flow/attn_bank/eco.txt), reproduced by `make signoff` in a clean checkout. Top figures come from the tree of commit a9ac792 (the make-built top through its sixth ECO round, on its sign-off database), and the fifth round's from fd74748. The recorded top, built by the flow of 99941a7 from an earlier placement with the four ECO rounds of 30134da (sign-off at 88c08bf), cannot be rebuilt by `make`.
 
 * **attn_bank: SIGNOFF OPEN** (`signoff run --record` at 353f4ff, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt), and again from a clean checkout of 30134da with every figure unchanged). 27 checks pass, slack, electrical, LVS, DRC, both proofs and the clocks among them. One row stays open in [signoff/pending](signoff/pending): static IR drop of 0.90% on VDD and 0.83% on VSS against 0.5%.
-* **attn_top as make builds it: SIGNOFF FAIL** (`make signoff-top`, `signoff run --record` on the tree of a9ac792, [runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 26 checks pass: clocks, IR (1.18% on VDD and 1.00% on VSS against 1.9%), DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings, gate simulation and mutants among them. Slack fails (setup -6.3 ps at SS at u_bank3/query_data[66], hold -0.8 ps at FF in func and -2.7 ps in shift), electrical fails (9 slews at SS up to 0.467 ns, on the sixth round's repeaters; no bank pin over 300 ps), and levels is open, since the bank's run is open. The slack and electrical rows were added to [signoff/pending](signoff/pending) after the run, with these figures; no run has read them yet. Sign-off reads the final DEF with the bank's abstract whose supply pins are cut into 5.4 um pieces.
+* **attn_top as make builds it: SIGNOFF FAIL** (`make signoff-top`, `signoff run --record` on the tree of a9ac792, [runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 26 checks pass: clocks, IR (1.18% on VDD and 1.00% on VSS against 1.9%), DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings, gate simulation and mutants among them. Slack fails (setup -6.3 ps at SS at u_bank3/query_data[66], hold -0.8 ps at FF in func and -2.7 ps in shift), electrical fails (9 slews at SS up to 0.467 ns, on the sixth round's repeaters; no bank pin over 300 ps), and levels is open, since the bank's run is open. The slack and electrical rows were added to [signoff/pending](signoff/pending) after the run, with these figures; `signoff run --only slack,electrical` at 0941f55 reads both as open. Sign-off reads the final DEF with the bank's abstract whose supply pins are cut into 5.4 um pieces.
 * **attn_top's fifth round** (fd74748): SIGNOFF OPEN on levels alone with the views of that commit (setup +8.3 ps, hold +0.3 ps, worst slew 0.315 ns); with the bank's input limit, its electrical row fails on 601 bank pins at SS.
 * **attn_top as recorded: SIGNOFF OPEN** (`signoff run --record` at 88c08bf, [runs/signoff_attn_top.txt](runs/signoff_attn_top.txt)), with 9 slew misses, IR 3.22% and levels open.
 
