@@ -15,3 +15,5 @@ Flat timing
 The worst setup path crosses a bank boundary: it leaves u_bank3 at scan_out[7] and reaches the top's scan_out[31], as in the top's own sign-off (-830 ps there). Hold across the boundary is -19.7 ps at the fast corner flat, which the top alone, timing the banks through their views, does not show. The remaining setup misses are the SI links that shift repair lengthened and the top's own registers, and the hold misses match the top's sign-off within a picosecond. The check fails, as it must while any slack is negative.
 
 Not run: the level views (``FLAT_VIEWS=attn_top attn_bank``) beside the flat one, and sign-off's own extracted parasitics at maximum and minimum RC.
+
+The figures above counted the top's port budgets from the mean clock arrival of both levels' registers. Since the seventh pass of the closure record (runs/closure.rst, The make-built top, seventh pass), the flat session counts them from the registers that the top-alone session of its mode and corner chose, as the top's sign-off does, and its later figures are in runs/own_checks.rst.
