@@ -89,7 +89,7 @@ Closed:
 * The causes of the first pass's RTL-proof, scan-structure, LVS and DRC misses, the top's global-route overflow and 42-minute route, the south nets' slew, the shift-mode hold across hclk and clk, the bank's stalled route and the top's timing gap at global route, each with its fix in the flow (runs/closure.rst, design review rows 16 to 19).
 * The top that make builds, to GDS through its sixth ECO round, with a whole sign-off run and the own checks (tree of a9ac792): clocks, IR, DRC, LVS, routing, structure, equivalence, the proof against the RTL, crossings, gate simulation, mutants and coverage pass, and so do both scan simulations, capture, MBIST through the TAP, the floorplan and layout checks. The banks are merged into its GDS. Its IR figure is an estimate (design review row 25). No bank input pin sees more than 300 ps (285 ps at worst), against 1,225 ps on the fifth round.
 * The capture procedure across clk and hclk (one domain per pulse), with its simulation.
-* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, 21 minutes on 093cb7d (1,272 s) beside a release run, 17 minutes on 6c2433a (about 1,000 s) beside another, 11 minutes on ca05446 (634 s) alone, 12 minutes on d1b0062 (702 s) beside a release run, and 11 minutes on c9365d4 (660 s) alone, and 13 minutes on 4493c9b (808 s) beside a release run.
+* CI runs its jobs side by side and took about 17 to 18 minutes on clean clones of f0d2233, 9faab71 and ff5336d (1,104 s), 21 minutes on a6d7dd8 (1,263 s) beside an 8-thread flow run, 21 minutes on 093cb7d (1,272 s) beside a release run, 17 minutes on 6c2433a (about 1,000 s) beside another, 11 minutes on ca05446 (634 s) alone, 12 minutes on d1b0062 (702 s) beside a release run, and 11 minutes on c9365d4 (660 s) alone, 13 minutes on 4493c9b (808 s) beside a release run, and 12 minutes on 85b92cb (734 s) alone.
 * Own checks on the top's sixth ECO round (tree of a9ac792) and the bank of 353f4ff: layout and floorplan checks of both levels, the bank's clock report, scan shift through all 40 chains, capture one domain at a time, the RTL reset run and MBIST through the TAP pass (runs/own_checks.rst).
 
 Open:
