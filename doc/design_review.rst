@@ -108,7 +108,7 @@ The plan was reviewed against the specification before design work started. Each
      - hclk's registers are brought to clk's mean by delay buffers ahead of hclk's tree (CTS_ALIGN_CLOCKS, flow/cts_post.tcl); the flow's SDC keeps the hold relation between the two clocks so that repair fixes what remains. In func the clocks stay asynchronous and the AHB budgets count from hclk's own mean.
      - hclk registers' mean 519 ps against clk's 525 ps after the tree (slow, placement parasitics), sign-off's shift-mode hold (runs/closure.rst)
    * - 20
-     - The bank's timing views give each input one scalar setup and hold constraint, written with no driver on the ports, that is at an ideal edge, and they carry no slew limit on their inputs. A top net that reaches a bank pin with a slow edge costs more inside the bank than the view shows, and nothing that times the top with the views sees that edge: on the make-built top's fifth round 509 of 2,540 bank input pins saw more than 320 ps at SS (bc_v_data[25] into bank 0: 1,225 ps, one INVx6 driving all four banks on 95 fF), flat timing counted 589 pins inside the banks over their Liberty limit, and setup across the boundary missed by 61 ps. Besides, write_timing_model leaves the SDC's derates out: the slow view's setup constraint at query_data[66] (-44.66 ps) is the bank's own path at nominal delay, short of sign-off's 5% OCV by about 25 ps.
+     - The bank's timing views give each input one scalar setup and hold constraint, written with no driver on the ports, that is at an ideal edge, and they carry no slew limit on their inputs. A top net that reaches a bank pin with a slow edge costs more inside the bank than the view shows, and nothing that times the top with the views sees that edge: on the make-built top's fifth round 509 of 2,540 bank input pins saw more than 320 ps at SS (bc_v_data[25] into bank 0: 1,225 ps, one INVx6 driving all four banks on 95 fF), flat timing counted 589 pins inside the banks over their Liberty limit, and setup across the boundary missed by 61 ps. Besides, write_timing_model leaves the SDC's derates out: the slow view's setup constraint at query_data[66] (-44.66 ps) is the bank's own path at nominal delay; the inputs' setup slack is 36.7 ps better at the median (up to 43.2 ps) with the derates unset, which is what the views leave out.
      - medium
      - The hand-off and sign-off views give every bank input max_transition 300 ps (flow/limit_view_inputs.py; the first cells' Liberty limit is 320 ps), so sign-off's electrical check judges the edges. The top's ECO rounds 6 and 7 time with edge views (flow/write_edge_views.tcl: the slow view at a 150 ps input edge, both with max_transition 150 ps) and repair the nets into bank pins to that edge. Open: views whose constraints carry the derates, written from the bank's own timing of each input, and the repairs of the top held to them.
      - Sign-off's electrical check with the limited views: 601 pins over 300 ps at SS on the fifth round (up to 1.225 ns), none on the sixth (285 ps at worst, our session); flat timing of rounds 5 and 6 (runs/closure.rst, The make-built top, seventh pass); the probe of the view's constraint against the bank's own path

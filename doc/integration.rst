@@ -276,7 +276,7 @@ Hand-off views
 The bank's abstract serves the top's flow and any hierarchical analysis of the unit:
 
 * ``attn_bank.lef`` is a CLASS BLOCK macro of 167.022 by 166.86 um. Its 938 signal pins are on M5 along the south edge (x 19.44 to 134.83 um in R0). VDD and VSS are its M6 straps; the hand-off copy (and sign-off's) has each strap cut into 5.4 um pieces, and the top's flow reads the whole straps, whose metal is the same (see Power). M1 to M5 are blocked whole, M6 is blocked except in the five bands, and every full-width blockage runs to the bank's edge, because a strip left open along the far edge let the top's router short to the bank's wires in the first pass.
-* ``attn_bank_slow.lib``, ``attn_bank_typical.lib`` and ``attn_bank_fast.lib`` are timing models at the SS, TT and FF corners given under Power. ``flow/write_abstract.tcl`` writes them from the routed bank after its ECO with its SPEF, one corner a session, because with several corners loaded every view takes the slow clock-to-output. They are written with ``constraints/attn_bank_views.sdc`` (func, 1 ns, 330 ps port budgets, scan_en and test_mode at 0, no port drivers). The clk pin carries the clock tree paths given above, which a top tree reads as the bank's insertion delay. The hand-off copies (and sign-off's) give every input pin a max_transition of 300 ps (``flow/limit_view_inputs.py``): each input drives the bank's first cell over a few fF, and those cells' Liberty limit is 320 ps, so a net that reaches a bank pin must bring an edge of at most 300 ps at every corner, which the top's sign-off now judges. Two limits of these models: their setup and hold constraints are taken at an ideal input edge, and without the SDC's 5% derates, since write_timing_model leaves derates out, so each input's constraints are short of sign-off's OCV by about 5% of the path into the bank and of the bank's clock insertion (about 25 ps on the query_data pins at SS; ``runs/closure.rst``, The make-built top, seventh pass). A cluster that times the unit with them should keep that margin on the bank's inputs or time it flat.
+* ``attn_bank_slow.lib``, ``attn_bank_typical.lib`` and ``attn_bank_fast.lib`` are timing models at the SS, TT and FF corners given under Power. ``flow/write_abstract.tcl`` writes them from the routed bank after its ECO with its SPEF, one corner a session, because with several corners loaded every view takes the slow clock-to-output. They are written with ``constraints/attn_bank_views.sdc`` (func, 1 ns, 330 ps port budgets, scan_en and test_mode at 0, no port drivers). The clk pin carries the clock tree paths given above, which a top tree reads as the bank's insertion delay. The hand-off copies (and sign-off's) give every input pin a max_transition of 300 ps (``flow/limit_view_inputs.py``): each input drives the bank's first cell over a few fF, and those cells' Liberty limit is 320 ps, so a net that reaches a bank pin must bring an edge of at most 300 ps at every corner, which the top's sign-off now judges. Two limits of these models: their setup and hold constraints are taken at an ideal input edge, and without the SDC's 5% derates, since write_timing_model leaves derates out, so each input's constraints are short of sign-off's OCV by about 5% of the path into the bank and of the bank's clock insertion (36.7 ps of setup and 35.5 ps of hold at the median input at SS, up to 43.2 ps; ``runs/closure.rst``, The make-built top, seventh pass). A cluster that times the unit with them should keep that margin on the bank's inputs or time it flat.
 * ``build/flow/attn_bank/abstract_edge`` holds the slow model written with a 150 ps edge on every data input and the fast model at an ideal edge, both with max_transition 150 ps on every input (``flow/write_edge_views.tcl``). The top's ECO rounds 6 and 7 time with them, so that their repairs hold the nets into bank pins to 150 ps; they are not part of the hand-off.
 * The bank's GDS is the ECO variant's ``6_final.gds``, which the top's flow merges as ``ADDITIONAL_GDS``. The SRAM cells in both levels' GDS are empty, because the kit's SRAM macros have no layout.
 

@@ -21,7 +21,7 @@ This pass took flat timing to its causes (runs/closure.rst, The make-built top, 
 
 * Flat timing read the top's port budgets against the mean clock arrival of all registers, the banks' included, while sign-off and the top alone leave the banks out; its 599 hold misses at the top's input ports (-31.1 ps) were that. The flat session now replays the reference registers that the top-alone session chose, and fails without that record. On the fifth round flat hold became -4.9 ps at 43 endpoints, all across a bank's boundary.
 * The banks' views had no limit on their inputs, so the top's repairs and sign-off left the nets into bank pins alone: 509 bank pins saw more than 320 ps at SS, up to 1.225 ns, and flat 589 pins inside the banks were over their Liberty limit. The hand-off and sign-off views now hold every bank input to 300 ps (flow/limit_view_inputs.py), and a sixth ECO round, timed with edge views (flow/write_edge_views.tcl: the slow view at a 150 ps input edge, both held to 150 ps), buffered 990 nets with 2,022 cells and put one hold buffer at each of the 43 flat hold misses. After it no bank pin is over 300 ps (285 ps at worst) and no pin inside the banks over its limit, but its whole reroute left the slack and slew misses above; a seventh round with their repairs (flow/attn_top/eco_7.txt) did not finish routing in this pass and is not in the chain.
-* Why flat setup still misses into bank 3 (-48.3 ps): write_timing_model leaves the SDC's derates out, so every input constraint of the bank's views is at nominal delay, about 25 ps short of sign-off's 5% OCV on those pins (the slow view's -44.66 ps at query_data[66] is the bank's own path at nominal, to 0.06 ps). Views with the derates in are the fix; not made in this pass.
+* Why flat setup still misses into bank 3 (-48.3 ps): write_timing_model leaves the SDC's derates out, so every input constraint of the bank's views is at nominal delay, short of sign-off's 5% OCV by 36.7 ps at the median input and 39.5 ps at query_data[66], which is the gap between the top alone (-6.3 ps) and flat (-48.3 ps) there (the slow view's -44.66 ps at query_data[66] is the bank's own path at nominal, to 0.06 ps). Views with the derates in are the fix; not made in this pass.
 
 The fixes of this pass:
 
@@ -98,7 +98,7 @@ Open:
 * The recorded top's open sign-off rows: 9 slew misses at SS (electrical), IR, and the bank's IR (levels). Three of the slew misses are the south AHB data nets hwdata[0], [3] and [4], which the router took up the rowless lower channel on M5 (168 um, 41 to 45 fF) to their first buffer in the spine; no ECO edit reaches them, and the fix is a layer range for the south nets or rows in that channel. The other six sit on broadcast nets driven by the repairs' own BUFx2 and BUFx3 repeaters (runs/closure.rst, Fourth ECO round).
 * The top's IR figure (1.18% and 1.00%) is an estimate: it rests on the analysis tying each bank's cut supply pins through the bank as if its grid were ideal, and the top's placement and routing read the whole straps, whose metal is the same. The recorded top was not judged that way and reads 3.22%. The bank's 0.90% and the top's 1.18% add to 2.08%, inside the 2.4% that the specification's 3% at 1.25 times the peak leaves to both levels; the bank alone misses its locked share of 0.5%.
 * The bank's IR drop at 0.90%, which keeps the bank open and, through levels, the top. Two faults of its grid make most of it: pdngen dropped the VSS M6 strap that band 2's edge cuts, and the regfile macros' halos removed the M5 pairs between two of them under the bands. Probes with sign-off's ir check on copies of the bank's database with both put back read 0.71% and 0.65%, the regfiles' own nodes in the bands then worst; each fix needs the bank and the top built again (runs/closure.rst, Where the bank's drop lies; design review row 27). Denser M5 and wider macro straps lowered the drop on rebuilt grids but did not route, and row-end blockages broke the wells. An earlier note here said that the bank's global route trims its top layer (M6) as the top's did M7. A scratch build through global route refuted it: with M7 above at zero capacity, M6 kept the same 440,770 resources (the bus bands' blockages account for the rest), and with M5 on 1.8 um global route ended without overflow either way, so the dense grid's failure lies in detailed route's via stacks (runs/closure.rst).
-* Flat timing across the banks' boundary, which neither level's own timing sees: on the make-built top's sixth round setup -48.3 ps at 16 endpoints at slow (the query_data broadcasts into bank 3) and hold -7.6 ps at 26 endpoints at fast (paths out of the banks), with no pin inside the banks over its slew limit. The setup gap is mostly the bank views' missing derates: write_timing_model leaves the SDC's 5% derates out, so each input constraint is at nominal delay, about 25 ps short on those pins (design review row 20); views with the derates in, and the top repaired against them, are the fix. The hold gap (a bank's output reaches the top 4 to 8 ps sooner flat than its fast view says) was met by named hold buffers on the fifth round's list and reappeared at other endpoints after the sixth round's reroute; its cause in the views was not traced. On the make-built top, banks 0, 2 and 3 clock their registers about 83 to 96 ps before the top registers' mean at SS, read from the clock report.
+* Flat timing across the banks' boundary, which neither level's own timing sees: on the make-built top's sixth round setup -48.3 ps at 16 endpoints at slow (the query_data broadcasts into bank 3) and hold -7.6 ps at 26 endpoints at fast (paths out of the banks), with no pin inside the banks over its slew limit. The setup gap is mostly the bank views' missing derates: write_timing_model leaves the SDC's 5% derates out, so each input constraint is at nominal delay, 36.7 ps short at the median input (up to 43.2 ps; a probe of the bank's input slacks with and without the derates) (design review row 20); views with the derates in, and the top repaired against them, are the fix. The hold gap (a bank's output reaches the top 4 to 8 ps sooner flat than its fast view says) was met by named hold buffers on the fifth round's list and reappeared at other endpoints after the sixth round's reroute; its cause in the views was not traced. On the make-built top, banks 0, 2 and 3 clock their registers about 83 to 96 ps before the top registers' mean at SS, read from the clock report.
 * The four-state reset run on the netlists fails on scan_out, which shows the last flop of each chain. 20 chains end on a data flop that the reset does not clear. The RTL ties scan_out to 0, so the RTL run cannot see it (tb/reset/README.rst).
 * The tops carry about 13,000 (make-built) and 11,400 (recorded) hold buffers, a quarter of their routed cells: the scan_in paths to the lockup latches, the clock edits' and the ECO rounds' repairs, and hclk against clk in shift.
 * The top's M6 straps run through the bands left free over the banks, so the cluster gets about 28% of the M6 tracks over a bank in place of a third (doc/integration.rst).
