@@ -22,6 +22,7 @@
     "rtl/lockup_latch.sv",
     "rtl/mbist_march.sv",
     "rtl/pv_lane.sv",
+    "rtl/reset_sync.sv",
     "rtl/rf_64x64.sv",
     "rtl/score_carry_save.sv",
     "rtl/score_to_fp32.sv",
@@ -94,6 +95,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=mixed",
       "+test=stress +seed=5",
       "+test=numeric",

@@ -27,8 +27,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 set_input_delay -clock tck 0 [get_ports trst_n]
-# rst_n, hresetn and trst_n assert asynchronously and are released through synchronizers (trst_n clears the TAP
-# directly), so they are bounded like the crossings and have no hold relation.
+# rst_n, hresetn and trst_n assert asynchronously, so they are bounded like the crossings and have no hold relation.
+# hresetn and trst_n reach only the asynchronous clears of their reset synchronizers (u_reset.u_hclk_sync,
+# u_reset.u_tck_sync). rst_n feeds u_reset.u_core_sync and the stream handshakes, and clears u_tap.u_core_reset_sync.
+# The AHB slave and the TAP take the synchronized resets, which are timed in hclk and tck like any other path there.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn trst_n}]
 set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]
 

@@ -44,6 +44,7 @@
       "rtl/cdc_sync.sv",
       "rtl/fp32_fma.sv",
       "rtl/lockup_latch.sv",
+      "rtl/reset_sync.sv",
       "rtl/sram_256x256.sv",
       "rtl/top_ahb.sv",
       "rtl/top_broadcast.sv",
@@ -73,6 +74,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=mixed",
       "+test=stress +seed=5",
       "+test=numeric",

@@ -89,6 +89,8 @@ module attn_top
   // FILL AND DISPATCH
   logic                   prefix_drained;
   logic                   dispatch_pending;
+  logic                   prefix_start;
+  logic                   open_refill;
   logic                   order_push;
   logic [1:0]             order_bank;
   logic                   fill_idle;
@@ -202,6 +204,8 @@ module attn_top
     .dispatch_pending (dispatch_pending),
     .order_push       (order_push),
     .order_bank       (order_bank),
+    .prefix_start     (prefix_start),
+    .open_refill      (open_refill),
     .prefix_loaded    (prefix_loaded),
     .prefix_batch     (prefix_batch),
     .prefix_fill_open (prefix_fill_open),
@@ -235,6 +239,8 @@ module attn_top
     .query_tuser      (query_tuser),
     .prefix_loaded    (prefix_loaded),
     .prefix_batch     (prefix_batch),
+    .prefix_start     (prefix_start),
+    .open_refill      (open_refill),
     .dispatch_pending (dispatch_pending),
     .prefix_drained   (prefix_drained),
     .query_valid      (query_valid),

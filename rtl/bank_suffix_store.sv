@@ -40,7 +40,7 @@ module bank_suffix_store
   output logic              mbist_err
 );
 
-  localparam int FILL_DEPTH = 4;
+  localparam int FILL_DEPTH = 5;                  // one entry per fill credit of the top
   localparam int HALF_W     = BEAT_W / 2;
 
   // FILL BUFFER
@@ -48,8 +48,8 @@ module bank_suffix_store
   logic [7:0]        buffer_addr [FILL_DEPTH];
   logic              buffer_kv   [FILL_DEPTH];
   logic              buffer_last [FILL_DEPTH];
-  logic [1:0]        push_index;
-  logic [1:0]        pop_index;
+  logic [2:0]        push_index;
+  logic [2:0]        pop_index;
   logic [2:0]        buffer_count;
   logic              packet_open;
   logic              head_valid;
@@ -74,11 +74,11 @@ module bank_suffix_store
       fill_credit  <= 1'b0;
     end else begin
       if (beat_valid) begin
-        push_index  <= push_index + 1'b1;
+        push_index  <= (push_index == 3'(FILL_DEPTH - 1)) ? 3'd0 : push_index + 3'd1;
         packet_open <= ~beat_last;
       end
       if (pop) begin
-        pop_index <= pop_index + 1'b1;
+        pop_index <= (pop_index == 3'(FILL_DEPTH - 1)) ? 3'd0 : pop_index + 3'd1;
       end
       buffer_count <= buffer_count + beat_valid - pop;
       fill_credit  <= pop;
@@ -94,7 +94,7 @@ module bank_suffix_store
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (beat_valid && push_index == 2'(e)),
+      .enable      (beat_valid && push_index == 3'(e)),
       .test_enable (test_mode),
       .gated_clk   (entry_clock)
     );

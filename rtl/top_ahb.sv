@@ -29,8 +29,9 @@ module top_ahb (
   input  logic [31:0] reg_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    DATA,
     REQUEST,
     WAIT_ACK,
     ERROR
@@ -77,6 +78,8 @@ module top_ahb (
   end
 
   // TRANSFER
+  // hrst_n falls with hresetn, so nothing loads and no request rises at an hclk edge in the reset. reg_write,
+  // reg_addr and reg_wdata have no reset and hold through it, because the core may still be taking them.
   assign address_phase = hsel && htrans[1] && hready;
   assign word_access   = (hsize == 3'd2);
 
@@ -87,9 +90,6 @@ module top_ahb (
       hresp     <= 1'b0;
       hrdata    <= 32'd0;
       reg_req   <= 1'b0;
-      reg_write <= 1'b0;
-      reg_addr  <= 12'd0;
-      reg_wdata <= 32'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -103,21 +103,26 @@ module top_ahb (
             end else begin
               reg_write <= hwrite;
               reg_addr  <= haddr;
-              state     <= REQUEST;
+              state     <= DATA;
             end
           end
         end
 
-        // Write data is valid from the first data-phase cycle and the master
-        // holds it through the wait states, so it is taken as the request rises.
+        // Write data is valid from the first data-phase cycle and the master holds it through the wait states. It
+        // is taken one edge before the request rises. If hresetn falls close to that edge, the request then cannot
+        // rise with data of mixed bits, and a request that does rise carries data taken before the reset.
+        DATA: begin
+          reg_wdata <= hwdata;
+          state     <= REQUEST;
+        end
+
         REQUEST: begin
           if (!core_up) begin
             hresp <= 1'b1;
             state <= ERROR;
           end else if (!ack_seen) begin
-            reg_req   <= 1'b1;
-            reg_wdata <= hwdata;
-            state     <= WAIT_ACK;
+            reg_req <= 1'b1;
+            state   <= WAIT_ACK;
           end
         end
 

@@ -19,7 +19,9 @@ module top_dispatch
   // PREFIX STATE
   input  logic                    prefix_loaded,
   input  logic                    prefix_batch,
-  output logic                    dispatch_pending,   // a query of the loaded batch is at the head
+  input  logic                    prefix_start,       // a prefix K packet opened at the fill port
+  input  logic                    open_refill,        // the prefix store opened for it
+  output logic                    dispatch_pending,   // a query for the loaded prefix is at the head
   output logic                    prefix_drained,     // no dispatched query waits for its prefix pass
 
   // BANK QUERY PORTS
@@ -69,6 +71,18 @@ module top_dispatch
   logic [CREDIT_W-1:0]     outstanding [BANKS];   // dispatched, prefix pass not done
   logic [BANKS-1:0]        credit_full;
   logic [BANKS-1:0]        drained;
+  logic                    port_valid_q;
+  logic                    port_ready_q;
+  logic                    port_taken;
+  logic                    port_first_beat;
+  logic                    offer_seen;         // first beat offered, need already queued
+  logic                    first_offer;
+  logic                    refill_waiting;     // prefix started at the port, refill not open
+  logic                    refill_opened;
+  logic [1:0]              need;               // per query in port order, entry 0 at the head
+  logic [1:0]              need_count;
+  logic [1:0]              need_next;
+  logic [1:0]              need_count_next;
 
   // PORT AND SKID
   assign port_hold = mbist_active || !core_sync_n;
@@ -99,11 +113,76 @@ module top_dispatch
   assign length_over    = (head_length > LEN_W'(SUFFIX_MAX));
   assign clamped_length = length_over ? LEN_W'(SUFFIX_MAX) : head_length;
 
+  // PREFIX BOUNDARY
+  // A query first offered after a prefix K packet was taken at the fill port
+  // must not run on the loaded prefix, even with its batch bit, so it carries
+  // a need until that refill opens. The pins are registered as in the skid,
+  // which keeps the query and fill ports aligned cycle for cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+      port_ready_q <= 1'b0;
+    end else begin
+      port_valid_q <= query_tvalid;
+      port_ready_q <= query_tready;
+    end
+  end
+
+  assign port_taken  = port_valid_q && port_ready_q;
+  assign first_offer = port_valid_q && port_first_beat && !offer_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_first_beat <= 1'b1;
+      offer_seen      <= 1'b0;
+      refill_waiting  <= 1'b0;
+      refill_opened   <= 1'b0;
+    end else begin
+      if (port_taken) begin
+        port_first_beat <= !port_first_beat;
+      end
+      if (port_taken && port_first_beat) begin
+        offer_seen <= 1'b0;
+      end else if (first_offer) begin
+        offer_seen <= 1'b1;
+      end
+      refill_waiting <= prefix_start || (refill_waiting && !open_refill);
+      refill_opened  <= open_refill;
+    end
+  end
+
+  // Needs in query order
+  // The clear comes a cycle after the refill opens, to keep open_refill off
+  // this path. A query cannot be dispatched in that cycle anyway, because
+  // prefix_loaded has fallen.
+  always_comb begin
+    need_next       = refill_opened ? 2'b00 : need;
+    need_count_next = need_count;
+    if (send_second) begin
+      need_next       = {1'b0, need_next[1]};
+      need_count_next = need_count_next - 2'd1;
+    end
+    if (first_offer) begin
+      need_next[need_count_next[0]] = refill_waiting;
+      need_count_next               = need_count_next + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need       <= 2'b00;
+      need_count <= 2'd0;
+    end else begin
+      need       <= need_next;
+      need_count <= need_count_next;
+    end
+  end
+
   // DISPATCH DECISION
   // Beat 0 leaves only when beat 1 is already in the skid, so a query is
   // never left half sent when MBIST takes the ports. Two entries are enough
   // for this, and a bank takes a query only every 2,048 cycles.
-  assign batch_match = prefix_loaded && (head_batch == prefix_batch);
+  assign batch_match = prefix_loaded && (head_batch == prefix_batch) && !need[0];
   assign send_first  = !second_pending && (head_count >= 3'd2) && batch_match
                        && !mbist_active && credit_available[head_bank];
   assign send_second = second_pending;
@@ -201,5 +280,15 @@ module top_dispatch
 
   assign prefix_drained = &drained;
   assign idle           = skid_idle && !second_pending && (&credit_full) && (&drained);
+
+  // CHECKS
+  a_one_prefix_waiting : assert property (@(posedge clk) disable iff (!rst_n)
+    !(prefix_start && refill_waiting && !open_refill));
+  a_need_depth : assert property (@(posedge clk) disable iff (!rst_n)
+    !(first_offer && !send_second && (need_count == 2'd2)));
+  a_need_for_head : assert property (@(posedge clk) disable iff (!rst_n)
+    !(head_valid && (need_count == 2'd0)));
+  a_no_early_dispatch : assert property (@(posedge clk) disable iff (!rst_n)
+    !(send_first && need[0]));
 
 endmodule

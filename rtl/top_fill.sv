@@ -21,6 +21,8 @@ module top_fill
   input  logic                   dispatch_pending,
   input  logic                   order_push,
   input  logic [1:0]             order_bank,
+  output logic                   prefix_start,     // a prefix K packet opens at the port
+  output logic                   open_refill,      // the prefix store opens for that prefix
 
   // PREFIX STATE AND WRITES
   output logic                   prefix_loaded,
@@ -46,7 +48,7 @@ module top_fill
 );
 
   localparam int CTRL_W       = 1 + FILL_DEST_W;
-  localparam int FILL_CREDITS = 4;
+  localparam int FILL_CREDITS = 5;      // one for each entry of the bank's fill buffer
   localparam int ORDER_DEPTH  = BANKS * QUEUE_DEPTH;
 
   logic                  port_hold;
@@ -65,7 +67,6 @@ module top_fill
   logic                  packet_open;      // suffix packet set up
   logic                  packet_kv;
   logic [1:0]            packet_bank;
-  logic                  open_refill;
   logic                  open_packet;
   logic                  prefix_write;
   logic                  suffix_send;
@@ -81,6 +82,13 @@ module top_fill
   logic [BANKS-1:0]      credit_full;
   logic [BANKS-1:0]      k_drain;          // K packet sent, credits not yet all back
   logic [BANKS-1:0]      v_drain;
+  logic                  port_valid_q;
+  logic                  port_ready_q;
+  logic                  port_last_q;
+  logic                  port_prefix_q;
+  logic                  port_kv_q;
+  logic                  port_taken;
+  logic                  port_first;       // the next beat taken opens a packet
 
   // PORT AND SKID
   // The hold takes the synchronizer output, one cycle ahead of rst_n, so that
@@ -109,6 +117,38 @@ module top_fill
   );
 
   assign {head_last, head_prefix, head_batch, head_kv, head_bank} = head_ctrl;
+
+  // PREFIX START AT THE PORT
+  // A new prefix is marked when its K packet is taken at the port and not when
+  // it reaches the skid head, so a query offered later cannot overtake it. The
+  // pins are registered first, as in the skid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+      port_ready_q <= 1'b0;
+    end else begin
+      port_valid_q <= fill_tvalid;
+      port_ready_q <= fill_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_last_q   <= fill_tlast;
+    port_prefix_q <= fill_tdest[4];
+    port_kv_q     <= fill_tdest[2];
+  end
+
+  assign port_taken = port_valid_q && port_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_first <= 1'b1;
+    end else if (port_taken) begin
+      port_first <= port_last_q;
+    end
+  end
+
+  assign prefix_start = port_taken && port_first && port_prefix_q && !port_kv_q;
 
   // BANK LIMITS
   // A limit only grows while its packet is sent, so a copy two cycles old is
@@ -217,8 +257,8 @@ module top_fill
 
   // CREDITS AND STORE DRAINS
   // A returned credit counts in the cycle it arrives from the bank register.
-  // The round trip is then five cycles, and four credits carry four beats in
-  // five, above the two in three that a suffix fill needs. After the last beat
+  // The round trip is then five cycles, and five credits carry a beat in every
+  // cycle into a bank whose store has room. After the last beat
   // of a packet the next packet to that store waits for every credit of the
   // bank, because only then does the bank's limit refer to the new packet.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank

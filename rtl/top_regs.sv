@@ -44,6 +44,7 @@ module top_regs
   logic        req_seen;
   logic        fabric_up;
   logic        capture;
+  logic        access_ready;                      // fields captured, access due this cycle
   logic        access;
   logic        access_write;
   logic [9:0]  access_word;                       // word offset, haddr[11:2]
@@ -75,21 +76,24 @@ module top_regs
   // HANDSHAKE
   // The address, data and direction are held by the hclk side while reg_req is
   // high. They are taken into core registers in the cycle the request is seen,
-  // and the access is made from those registers one cycle later.
-  assign capture = fabric_up && req_seen && !reg_ack && !access;
+  // and the access is made from those registers one cycle later. It is made
+  // only while fabric_up is still high, so an access that hresetn overtakes
+  // between capture and access is dropped.
+  assign capture = fabric_up && req_seen && !reg_ack && !access_ready;
+  assign access  = access_ready && fabric_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access       <= 1'b0;
+      access_ready <= 1'b0;
       reg_ack      <= 1'b0;
       access_write <= 1'b0;
       access_word  <= 10'd0;
       access_wdata <= 5'd0;
     end else if (!fabric_up) begin
-      access  <= 1'b0;
-      reg_ack <= 1'b0;
+      access_ready <= 1'b0;
+      reg_ack      <= 1'b0;
     end else begin
-      access <= capture;
+      access_ready <= capture;
       if (capture) begin
         access_write <= reg_write;
         access_word  <= reg_addr[11:2];

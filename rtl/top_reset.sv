@@ -13,9 +13,9 @@ module top_reset (
   output logic tck_rst_n
 );
 
-  logic tck_sync_n;
-
   // CORE CLOCK
+  // The core flops are scanned and clear synchronously, so rst_n keeps a plain synchronizer. The pin is at least
+  // 16 clk cycles long, and the stream ports close on it directly.
   cdc_sync u_core_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -28,24 +28,20 @@ module top_reset (
   end
 
   // FABRIC CLOCK
-  cdc_sync u_hclk_sync (
+  // hclk_rst_n falls with hresetn, so the AHB slave stops at the first hclk edge of the reset.
+  reset_sync u_hclk_sync (
     .clk   (hclk),
-    .rst_n (1'b1),
-    .d     (hresetn),
+    .rst_n (hresetn),
     .q     (hclk_rst_n)
   );
 
   // TEST CLOCK
-  // The TAP clears asynchronously, and trst_n can be shorter than a tck
-  // period, so the raw pin is kept in the assertion and only the release
-  // waits for the synchronizer.
-  cdc_sync u_tck_sync (
+  // trst_n can be shorter than a tck period, so the synchronizer clears without a clock edge. The TAP is
+  // released on tck.
+  reset_sync u_tck_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     (1'b1),
-    .q     (tck_sync_n)
+    .q     (tck_rst_n)
   );
-
-  assign tck_rst_n = trst_n & tck_sync_n;
 
 endmodule

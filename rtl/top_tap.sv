@@ -3,7 +3,7 @@ module top_tap
   import attn_pkg::*;
 (
   input  logic        tck,
-  input  logic        trst_n,
+  input  logic        trst_n,                     // synchronized to tck
   input  logic        rst_n,                      // raw core reset pin
   input  logic        tms,
   input  logic        tdi,
@@ -45,6 +45,7 @@ module top_tap
   logic [31:0] dr_shift;
   logic        long_dr;                           // IDCODE or MBIST_STAT: 32 bits
   logic        start_update;
+  logic        core_reset_n;
   logic        request_clear_n;
   logic        ack_seen;
   logic        done_seen;
@@ -141,11 +142,19 @@ module top_tap
   end
 
   // MBIST REQUEST
-  // The request is cleared directly by the core reset pin as well as by
-  // trst_n, because a core reset with tck stopped must leave no request that
-  // could start MBIST later and erase the prefix store. The acknowledge and
-  // done synchronizers have no reset, so they keep the real core levels
-  // across a trst_n and no new request rises over an old acknowledge.
+  // The core reset clears the request as well as trst_n, because a core reset
+  // with tck stopped must leave no request that could start MBIST later and
+  // erase the prefix store. rst_n can be shorter than a tck period, so it clears
+  // the request through a reset synchronizer of its own, which asserts at
+  // once and releases on tck. The acknowledge and done synchronizers have no
+  // reset, so they keep the real core levels across a trst_n and no new
+  // request rises over an old acknowledge.
+  reset_sync u_core_reset_sync (
+    .clk   (tck),
+    .rst_n (rst_n),
+    .q     (core_reset_n)
+  );
+
   cdc_sync u_ack_sync (
     .clk   (tck),
     .rst_n (1'b1),
@@ -154,7 +163,7 @@ module top_tap
   );
 
   assign start_update    = (state == UPDATE_DR) && (ir == IR_MBIST_START) && dr_shift[0];
-  assign request_clear_n = trst_n & rst_n;
+  assign request_clear_n = trst_n & core_reset_n;
 
   always_ff @(negedge tck or negedge request_clear_n) begin
     if (!request_clear_n) begin

@@ -57,5 +57,6 @@ reason = "flops are swapped to scan flops and stitched into chains in the layout
 
 # POWER
 [power]
+workload = "test=peak"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"

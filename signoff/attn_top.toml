@@ -77,18 +77,13 @@ reason = "the top four bits of the result TUSER are reserved and read as zero"
 scheme = "reset"
 from = ["trst_n"]
 to = ["u_reset.u_tck_sync.meta", "u_reset.u_tck_sync.q"]
-reason = "trst_n into the tck reset synchronizer, which it also clears"
+reason = "trst_n clears the tck reset synchronizer asynchronously, also between tck edges, and is released through it; the TAP takes only the synchronized reset"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_n"]
-to = ["u_tap.mbist_req"]
-reason = "the raw core reset clears the tck-side MBIST request directly, so that a core reset with tck stopped cannot leave a request that would start MBIST later"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "trst_n clears the TAP directly as IEEE 1149.1 asks; the TAP is not scanned, and its release reaches tck through u_reset.u_tck_sync"
+to = ["u_tap.u_core_reset_sync.meta", "u_tap.u_core_reset_sync.q"]
+reason = "rst_n clears the tck synchronizer of the MBIST request clear asynchronously, so that a core reset with tck stopped leaves no request that would start MBIST later; the request takes the release on tck"
 
 [[crossing]]
 scheme = "reset"
@@ -109,7 +104,7 @@ reason = "the done bit of the MBIST status, a level held until the next request,
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.reg_write", "u_ahb.reg_addr", "u_ahb.reg_wdata"]
-reason = "held stable while reg_req is high; clk takes them after u_regs.u_req_sync has passed the request"
+reason = "loaded before reg_req rises and held, with no reset, until the next address phase, so they stay stable through an hresetn too; clk takes them after u_regs.u_req_sync has passed the request"
 
 [[crossing]]
 scheme = "qualified"
@@ -133,6 +128,7 @@ reason = "scan_in is held by the tester outside shift, and in func and mbist sca
 # The bump feed points below are written by flow/attn_top/bumps.tcl into the top's power_sources.toml and
 # copied here: each bump pad meets the M9 strap of its net at its two edges and its centre.
 [power]
+workload = "test=peak"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 sources.VDD = [
