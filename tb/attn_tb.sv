@@ -584,6 +584,51 @@ module attn_tb;
     end
   end
 
+  // PORT EVENTS
+
+  longint suffix_offer_cycle = -1;                // first suffix beat offered since the run cleared it
+  longint suffix_last_cycle = -1;
+  int     suffix_beats = 0;
+  bit     prefix_k_open = 1'b0;
+  longint prefix_k_first_cycle = -1;              // first beat of the latest prefix K packet
+  longint prefix_k_spans [$];                     // cycles from first to last beat of each K packet
+  int     prefix_v_taken = 0;                     // prefix V packets taken whole
+  int     queries_taken = 0;
+  longint query_taken_cycles [$];                 // cycle of each query's last beat
+  int     tag_prefix_wait [256];                  // a result of this tag waits for this prefix_v_taken
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      prefix_k_open = 1'b0;
+    end
+    if (rst_n && fill_tvalid && !fill_tdest[4] && suffix_offer_cycle < 0) begin
+      suffix_offer_cycle = cycle;
+    end
+    if (rst_n && fill_tvalid && fill_tready) begin
+      if (!fill_tdest[4]) begin
+        suffix_last_cycle = cycle;
+        suffix_beats++;
+      end else if (!fill_tdest[2]) begin
+        if (!prefix_k_open) begin
+          prefix_k_first_cycle = cycle;
+        end
+        prefix_k_open = !fill_tlast;
+        if (fill_tlast) begin
+          prefix_k_spans.push_back(cycle - prefix_k_first_cycle);
+        end
+      end else if (fill_tlast) begin
+        prefix_v_taken++;
+      end
+    end
+    if (rst_n && query_tvalid && query_tready && query_tlast) begin
+      queries_taken++;
+      query_taken_cycles.push_back(cycle);
+    end
+    if (rst_n && res_tvalid && res_tready && res_tlast && prefix_v_taken < tag_prefix_wait[res_tid]) begin
+      fail($sformatf("result with tag %0d left before the V packet of its prefix was taken", res_tid));
+    end
+  end
+
   // TRAFFIC
 
   logic [7:0] next_tag = 8'd0;
@@ -1118,6 +1163,82 @@ module attn_tb;
     check_counters(32, 32);
   endtask
 
+  // RUN: PEAK POWER
+
+  // The power window is taken from port events alone, so a netlist run finds the same one. The fill is
+  // held for PEAK_HOLD_CYCLES after the last query is accepted, past its load and the next token boundary,
+  // so every bank is on its prefix pass from the first suffix beat. The window runs from the first
+  // accepted suffix beat to the last, which must come within one prefix pass of the first query. The fill
+  // ingress spends two cycles opening each suffix packet, so the port misses two beats a packet.
+  localparam int PEAK_HOLD_CYCLES = 4 * CHUNKS;
+  localparam int PEAK_MIN_CYCLES  = 1000;
+
+  longint peak_suffix_beats = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && fill_tvalid && fill_tready && !fill_tdest[4]) begin
+      peak_suffix_beats++;
+    end
+  end
+
+  task automatic run_peak();
+    realtime earliest_query_ns;
+    realtime latest_query_ns;
+    longint  window_cycles;
+    longint  gap_cycles;
+
+    query_prefix = PREFIX_A;
+    send_prefix(PREFIX_A, 1'b0);
+    wait_loaded(4000);
+
+    // One query with S = 128 in every bank
+    fill_hold = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      send_query($sformatf("work%0d", bank), bank, 1'b0);
+    end
+    while (query_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_clk(PEAK_HOLD_CYCLES);
+    fill_hold = 1'b0;
+    wait_done(10000, "peak");
+
+    // Window from the port events
+    earliest_query_ns = first_query_ns[0];
+    latest_query_ns = first_query_ns[0];
+    for (int bank = 1; bank < 4; bank++) begin
+      if (first_query_ns[bank] < earliest_query_ns) begin
+        earliest_query_ns = first_query_ns[bank];
+      end
+      if (first_query_ns[bank] > latest_query_ns) begin
+        latest_query_ns = first_query_ns[bank];
+      end
+    end
+    window_cycles = longint'((last_suffix_beat_ns - first_suffix_beat_ns) / period_ns) + 1;
+    gap_cycles = window_cycles - peak_suffix_beats;
+    if (first_suffix_beat_ns < 0.0 || window_cycles < PEAK_MIN_CYCLES) begin
+      fail($sformatf("peak: window from %0.3f ns to %0.3f ns is under %0d cycles",
+                     first_suffix_beat_ns, last_suffix_beat_ns, PEAK_MIN_CYCLES));
+    end
+    if (first_suffix_beat_ns < latest_query_ns + PEAK_HOLD_CYCLES * period_ns) begin
+      fail($sformatf("peak: first suffix beat at %0.3f ns, before the last bank can have joined the ring",
+                     first_suffix_beat_ns));
+    end
+    if (last_suffix_beat_ns >= earliest_query_ns + PREFIX_TOKENS * CHUNKS * period_ns) begin
+      fail($sformatf("peak: last suffix beat at %0.3f ns, after a bank may have left its prefix pass",
+                     last_suffix_beat_ns));
+    end
+    if (gap_cycles > 2 * 8) begin
+      fail($sformatf("peak: %0d cycles of the window without a fill beat, more than two for each of 8 packets",
+                     gap_cycles));
+    end
+    $display("FIGURE peak_from_ns %0.3f", first_suffix_beat_ns);
+    $display("FIGURE peak_to_ns %0.3f", last_suffix_beat_ns);
+    $display("FIGURE peak_cycles %0d", window_cycles);
+    $display("FIGURE peak_gap_cycles %0d", gap_cycles);
+    check_counters(4, 4);
+  endtask
+
   // RUN: MIXED SUFFIXES
 
   task automatic run_mixed();
@@ -1497,6 +1618,135 @@ module attn_tb;
       end
     join
     wait_done(12000, "traffic across hresetn and trst_n together");
+
+    run_short_trst_after_mbist();
+    run_fabric_reset_sweep();
+  endtask
+
+  // trst_n for its minimum length between two rising tck edges, after an
+  // MBIST run. MBIST_STAT must then read the run as done and passed, and the
+  // TAP must leave the reset in Test-Logic-Reset.
+  task automatic run_short_trst_after_mbist();
+    logic [31:0] data;
+    longint      start;
+
+    tap_request_mbist(1'b1);
+    tap_ir(IR_MBIST_STAT);
+    start = cycle;
+    tap_mbist_status(data);
+    while (!data[16]) begin
+      if (cycle - start > 20000) begin
+        fail("short trst_n: MBIST does not finish");
+        finish_run();
+      end
+      tap_mbist_status(data);
+    end
+    if (data !== {9'd0, 5'd0, 1'b1, 1'b1, 16'(MBIST_CYCLES)}) begin
+      fail($sformatf("short trst_n: MBIST_STAT reads %08h after the run", data));
+    end
+
+    @(posedge tck);
+    #(3.0 * period_ns);
+    tap_held = 1'b1;
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #(8.0 * period_ns);
+    trst_n = 1'b1;
+    tap_after_reset();
+    tap_expect_idcode("IDCODE after a short trst_n between tck edges");
+    tap_ir(IR_MBIST_STAT);
+    for (int i = 0; i < 2; i++) begin
+      tap_mbist_status(data);
+      if (data !== {9'd0, 5'd0, 1'b1, 1'b1, 16'(MBIST_CYCLES)}) begin
+        fail($sformatf("short trst_n: MBIST_STAT reads %08h after the reset, not done with pass", data));
+      end
+    end
+  endtask
+
+  function automatic string signed_ns(input real value);
+    int tenths;
+
+    tenths = $rtoi(((value < 0.0) ? -value : value) * 10.0 + 0.5);
+    return $sformatf("%s%0d.%0d", (value < 0.0) ? "-" : "+", tenths / 10, tenths % 10);
+  endfunction
+
+  // hresetn asserted from 2 ns before to 5.4 ns after the address-phase edge
+  // E0 of a write of 0x1f to IRQ_ENABLE, with HWDATA at 0x0a from the
+  // assertion on. A reset before the data-phase edge (E0 + one hclk period)
+  // must drop the write. From that edge on the slave may have taken 0x1f, and
+  // the write may land or be dropped. 0x0a must never land, and no IRQ_STATUS
+  // bit may be cleared.
+  task automatic run_fabric_reset_sweep();
+    logic [31:0] data;
+    real         hclk_period;
+    real         offset;
+    int          slot;
+    string       landed;
+    string       dropped;
+
+    // Every IRQ_STATUS bit set: MBIST_DONE from the run above, then PREFIX_LOADED,
+    // NAN and QUERY_LEN from a query sent with S = 200, and FILL_ORDER
+    send_prefix(PREFIX_A, 1'b1);
+    wait_loaded(4000);
+    send_query("nan_len", 0, 1'b1, 200);
+    fill_hold = 1'b1;
+    send_query("mix1", 1, 1'b1, -1, 1'b0);
+    send_query("mix1", 2, 1'b1, -1, 1'b0);
+    wait_done_queries(2000);
+    load_case("mix1", slot);
+    send_suffix(slot, 2, 1'b1);
+    send_suffix(slot, 1, 1'b1);
+    fill_hold = 1'b0;
+    wait_done(8000, "queries that set IRQ_STATUS");
+    reg_expect(REG_IRQ_STATUS, 32'h1f, '1, "IRQ_STATUS before the hresetn sweep");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    hclk_period = 2.0 * period_ns;
+    landed = "";
+    dropped = "";
+    for (int step = -10; step <= 27; step++) begin
+      offset = 0.2 * step * period_ns;
+      @(posedge hclk);
+      fork
+        begin
+          #0.1;
+          hsel = 1'b1;
+          haddr = REG_IRQ_ENABLE;
+          htrans = 2'b10;
+          hwrite = 1'b1;
+          hsize = 3'd2;
+          @(posedge hclk);
+          #0.1;
+          hsel = 1'b0;
+          htrans = 2'b00;
+          hwdata = hresetn ? 32'h1f : 32'h0a;
+        end
+        begin
+          #(hclk_period + offset);
+          hresetn = 1'b0;
+          hwdata = 32'h0a;
+          #(4.0 * hclk_period + 0.41);
+          hresetn = 1'b1;
+        end
+      join
+      repeat (10) @(posedge hclk);
+      reg_read(REG_IRQ_ENABLE, data);
+      if (data === 32'h1f && offset < hclk_period) begin
+        fail($sformatf("hresetn at E0 %s ns: the write landed although the reset came before its data-phase edge",
+                       signed_ns(offset)));
+      end else if (data !== 32'h0 && data !== 32'h1f) begin
+        fail($sformatf("hresetn at E0 %s ns: IRQ_ENABLE reads %08h, data that no write carried", signed_ns(offset), data));
+      end
+      if (data === 32'h1f) begin
+        landed = {landed, " ", signed_ns(offset)};
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+      end else if (data === 32'h0) begin
+        dropped = {dropped, " ", signed_ns(offset)};
+      end
+      reg_expect(REG_IRQ_STATUS, 32'h1f, '1, $sformatf("hresetn at E0 %s ns: IRQ_STATUS after the cut write", signed_ns(offset)));
+    end
+    $display("hresetn sweep: write dropped at E0%s ns", dropped);
+    $display("hresetn sweep: write landed at E0%s ns", landed);
   endtask
 
   // RUN: REGISTERS
@@ -1843,6 +2093,141 @@ module attn_tb;
     fill_hold = 1'b0;
     wait_done(8000, "wrong suffix order");
     reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_FILL_ORDER, 32'h1 << IRQ_FILL_ORDER, "IRQ_STATUS.FILL_ORDER");
+
+    run_fill_rate();
+    run_batch_boundary();
+    run_last_query_offered();
+  endtask
+
+  // Each bank in turn gets a query with S = 128 while it is idle and its
+  // store is empty. Both packets are offered in every cycle once the query is
+  // dispatched, and the store has room for every beat, so the fill must take
+  // one beat a cycle apart from the opening of each packet.
+  localparam int FILL_STARTUP_CYCLES = 8;
+
+  task automatic run_fill_rate();
+    longint span;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      fill_hold = 1'b1;
+      send_query("b128", bank, 1'b1);
+      wait_done_queries(2000);
+      wait_clk(8);
+      suffix_offer_cycle = -1;
+      suffix_beats = 0;
+      fill_hold = 1'b0;
+      while (fill_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      wait_clk(1);
+      span = suffix_last_cycle - suffix_offer_cycle + 1;
+      $display("suffix fill into idle bank %0d: %0d beats in %0d cycles", bank, suffix_beats, span);
+      if (suffix_beats != 512 || span > 512 + FILL_STARTUP_CYCLES) begin
+        fail($sformatf("suffix fill into idle bank %0d: %0d beats took %0d cycles, over 512 + %0d",
+                       bank, suffix_beats, span, FILL_STARTUP_CYCLES));
+      end
+    end
+    wait_done(8000, "suffix fill rate");
+  endtask
+
+  // Prefix A (batch 0) is loaded and one query of it runs in each bank. Prefix
+  // B (batch 1, no queries) and prefix T (batch 0) follow on the fill stream,
+  // and B's first K beat is taken two cycles after A's last query. Queries of
+  // batch 0 offered from the next cycle on belong to T. They must wait for it
+  // and leave only after T's V packet, and B must not wait for their passes.
+  task automatic run_batch_boundary();
+    longint boundary;
+    int     first_tag;
+    int     wait_limit;
+
+    query_prefix = PREFIX_A;
+    send_prefix(PREFIX_A, 1'b0);
+    wait_loaded(4000);
+    wait_clk(20);
+
+    fill_hold = 1'b1;
+    send_prefix(PREFIX_B, 1'b1);
+    send_prefix(PREFIX_T, 1'b0);
+    queries_taken = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      send_query((bank % 2 == 0) ? "mix0" : "mix6", bank, 1'b0);
+    end
+    wait (queries_taken == 4);
+    @(negedge clk);
+    prefix_k_first_cycle = -1;
+    prefix_k_spans.delete();
+    fill_hold = 1'b0;
+
+    wait (prefix_k_first_cycle >= 0);
+    boundary = prefix_k_first_cycle;
+    @(negedge clk);
+    if (boundary - query_taken_cycles[query_taken_cycles.size() - 1] != 2) begin
+      fail($sformatf("batch boundary: B's first K beat came %0d cycles after the last query of A, not 2",
+                     boundary - query_taken_cycles[query_taken_cycles.size() - 1]));
+    end
+    query_prefix = PREFIX_T;
+    query_taken_cycles.delete();
+    first_tag = next_tag;
+    for (int bank = 0; bank < 4; bank++) begin
+      tag_prefix_wait[8'(first_tag + bank)] = prefix_v_taken + 2;
+      send_query($sformatf("queue%0d", bank), bank, 1'b0);
+    end
+    wait_done(12000, "queries of batch 0 after a prefix of batch 1");
+
+    $display("batch boundary: queries of T taken %0d, %0d, %0d and %0d cycles after B's first K beat",
+             query_taken_cycles[0] - boundary, query_taken_cycles[1] - boundary,
+             query_taken_cycles[2] - boundary, query_taken_cycles[3] - boundary);
+    wait_limit = PREFIX_TOKENS * CHUNKS + 1024;
+    $display("batch boundary: B's K packet took %0d cycles at the port", prefix_k_spans[0]);
+    if (prefix_k_spans[0] > wait_limit) begin
+      fail($sformatf("batch boundary: B's K packet took %0d cycles at the port, over %0d, so it waited for later queries",
+                     prefix_k_spans[0], wait_limit));
+    end
+    for (int i = 0; i < 4; i++) begin
+      tag_prefix_wait[8'(first_tag + i)] = 0;
+    end
+  endtask
+
+  // The last query of batch 0 waits at the port behind a query whose queue
+  // in bank 2 is full, and is first offered in the cycle in which the next
+  // prefix's first K beat is taken. It belongs to the loaded prefix T and
+  // must run on it. The queries still queued in bank 2 are then dropped by a
+  // core reset, because they would take a prefix pass each.
+  task automatic run_last_query_offered();
+    longint start;
+
+    fill_hold = 1'b1;
+    queries_taken = 0;
+    for (int i = 0; i < QUEUE_DEPTH + 2; i++) begin
+      send_query($sformatf("queue%0d", 4 + i % 12), 2, 1'b0);
+    end
+    send_prefix(PREFIX_B, 1'b1);
+    wait (queries_taken == QUEUE_DEPTH + 2);
+    wait_clk(10);
+    if (query_tvalid || !query_tready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    prefix_k_first_cycle = -1;
+    send_query("queue0", 0, 1'b0);
+    fill_hold = 1'b0;
+
+    wait (prefix_k_first_cycle >= 0);
+    if (!query_tvalid || query_tready || queries_taken != QUEUE_DEPTH + 2) begin
+      fail("last query: the query of batch 0 is not offered and held when the next prefix's first K beat is taken");
+    end
+    start = cycle;
+    while (expected[0].size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 3 * PREFIX_TOKENS * CHUNKS) begin
+        fail("last query: the query offered at the next prefix's first K beat did not run on the loaded prefix");
+        break;
+      end
+    end
+    $display("last query: offered at the next prefix's first K beat, result %0d cycles later", cycle - start);
+    core_reset_assert();
+    core_reset_release(CORE_RESET_CYCLES);
+    wait_clk(40);
   endtask
 
   // RUN: QUEUES AND READ-OUT
@@ -1924,6 +2309,10 @@ module attn_tb;
       "workload": begin
         watchdog_cycles = 60000;
         run_workload();
+      end
+      "peak": begin
+        watchdog_cycles = 20000;
+        run_peak();
       end
       "mixed": begin
         watchdog_cycles = 50000;

@@ -3,7 +3,7 @@ module tb_attn_bank;
 
   localparam int MAX_QUERIES       = 64;
   localparam int MAX_SUFFIX_TOKENS = MAX_QUERIES * SUFFIX_MAX;
-  localparam int FILL_CREDITS      = 4;
+  localparam int FILL_CREDITS      = 5;
   localparam int QUERY_CREDITS     = QUEUE_DEPTH;
   localparam int REQUEST_SPACING   = 16;
   localparam int PART_LAT          = CHUNKS * V_LAG + 8;   // part_req to the prefix word, at the ports

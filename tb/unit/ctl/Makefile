@@ -10,15 +10,16 @@ VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno
 
 MARCH_SRC := $(RTL)/mbist_march.sv $(RTL)/sram_256x256.sv $(RTL)/rf_64x64.sv \
              $(RTL)/models/fakeram7_256x256.sv $(RTL)/models/fakeregfile_64x64.sv tb_mbist_march.sv
-AHB_SRC   := $(RTL)/attn_pkg.sv $(RTL)/cdc_sync.sv $(RTL)/top_reset.sv $(RTL)/top_ahb.sv \
+AHB_SRC   := $(RTL)/attn_pkg.sv $(RTL)/cdc_sync.sv $(RTL)/reset_sync.sv $(RTL)/top_reset.sv $(RTL)/top_ahb.sv \
              $(RTL)/top_regs.sv tb_ahb_regs.sv
-TAP_SRC   := $(RTL)/attn_pkg.sv $(RTL)/cdc_sync.sv $(RTL)/top_reset.sv $(RTL)/top_tap.sv \
+TAP_SRC   := $(RTL)/attn_pkg.sv $(RTL)/cdc_sync.sv $(RTL)/reset_sync.sv $(RTL)/top_reset.sv $(RTL)/top_tap.sv \
              $(RTL)/top_mbist.sv $(RTL)/mbist_march.sv $(RTL)/sram_256x256.sv \
              $(RTL)/models/fakeram7_256x256.sv tb_tap_mbist.sv
+SYNC_SRC  := $(RTL)/cdc_sync.sv $(RTL)/reset_sync.sv $(RTL)/top_reset.sv tb_reset_sync.sv
 
-.PHONY: all march ahb ahb_random tap tap_x
+.PHONY: all march ahb ahb_random tap tap_x sync sync_random
 
-all: march ahb ahb_random tap tap_x
+all: march ahb ahb_random tap tap_x sync sync_random
 
 march:
 	mkdir -p $(BUILD)
@@ -51,3 +52,16 @@ tap_x:
 	$(IVERILOG) -s tb_tap_mbist -o $(BUILD)/tb_tap_mbist.vvp $(TAP_SRC)
 	vvp -n $(BUILD)/tb_tap_mbist.vvp +short $(ARGS) | tee $(BUILD)/tap_x.log
 	grep -q "^PASS" $(BUILD)/tap_x.log
+
+# Short reset pulses between two clock edges, in four states
+sync:
+	mkdir -p $(BUILD)
+	$(IVERILOG) -s tb_reset_sync -o $(BUILD)/tb_reset_sync.vvp $(SYNC_SRC)
+	vvp -n $(BUILD)/tb_reset_sync.vvp $(ARGS) | tee $(BUILD)/sync.log
+	grep -q "^PASS" $(BUILD)/sync.log
+
+sync_random:
+	mkdir -p $(BUILD)/sync_obj
+	$(VERILATOR) --top-module tb_reset_sync --Mdir $(BUILD)/sync_obj -o tb_reset_sync $(SYNC_SRC)
+	$(BUILD)/sync_obj/tb_reset_sync +verilator+rand+reset+2 +verilator+seed+5 $(ARGS) | tee $(BUILD)/sync_random.log
+	grep -q "^PASS" $(BUILD)/sync_random.log
