@@ -219,7 +219,7 @@ The constraints are ``constraints/attn_top_func.sdc``, ``attn_top_shift.sdc`` an
 Resets
 ------
 
-Each reset asserts asynchronously at its pin and is released in its own domain through a two-stage synchronizer (``doc/interface.rst``, Resets). Flops clear synchronously while the synchronized reset is low, so clk and hclk must run during any reset. trst_n clears the TAP directly, but its copy into the core needs clk too.
+Each reset asserts asynchronously at its pin and is released in its own domain through a two-stage synchronizer (``doc/interface.rst``, Resets). Flops clear synchronously while the synchronized reset is low, so clk and hclk must run during any reset. The TAP and the hclk slave take their resets from synchronizers with an asynchronous clear, so they stop at the pin's assertion, and a trst_n shorter than a tck period still clears the TAP. The copy of trst_n into the core needs clk.
 
 ========= =========== ================== =================================================
 Reset     Domain      Minimum length     After release
@@ -266,7 +266,7 @@ Five March C- controllers (four banks and the top) test all 40 SRAMs in parallel
 #. Load MBIST_STAT (1001) and read its 32 bits until bit 16 (done) is 1. Bit 17 is pass, bits 22 to 18 are the fail bits of {bank3, bank2, bank1, bank0, top}, and bits 15 to 0 count core cycles. A clean run reads 5,126 cycles, against the specification's limit of 20,000.
 #. Refill the prefix before traffic, because MBIST leaves the stores empty.
 
-The same result shows in STATUS bits 7 to 9 and in IRQ_STATUS.MBIST_DONE over AHB-Lite.
+The same result shows in STATUS bits 7 to 9 and in IRQ_STATUS.MBIST_DONE over AHB-Lite. rst_n clears STATUS[9:8]. MBIST_STAT keeps the last run through rst_n alone and through trst_n alone until the next request.
 
 Hand-off views
 --------------

@@ -71,7 +71,7 @@ fill_tdest bit   Meaning
 
 A token is 64 E4M3 bytes and takes two beats. Beat h (0 or 1) of token t carries bytes 32h to 32h+31 of the token, byte i of the beat in bits [8i+7:8i]. A packet holds its tokens in order from token 0.
 
-* A prefix fill is a K packet of 512 beats (256 tokens) followed by a V packet of 512 beats, both with the same batch bit. The prefix counts as loaded when the V packet's last beat has been written. A prefix packet of another length is a protocol error and its content is undefined.
+* A prefix fill is a K packet of 512 beats (256 tokens) followed by a V packet of 512 beats, both with the same batch bit. The prefix counts as loaded when the V packet's last beat has been written. A prefix packet of another length is a protocol error, and the prefix's content is undefined until the next prefix fill of the right length, which loads normally.
 * A suffix fill for a query with suffix length S is a K packet of 2S beats followed by a V packet of 2S beats, to the query's bank. A query with S = 0 has no suffix packets.
 
 Query stream
@@ -86,7 +86,9 @@ query_tuser bit  Meaning
 7:0              suffix length S, 0 to 128
 ================ ============================================================
 
-A value of S above 128 is clamped to 128 and sets IRQ_STATUS.QUERY_LEN.
+A value of S above 128 is clamped to 128 and sets IRQ_STATUS.QUERY_LEN. Its suffix packets then hold 128 tokens (256 beats each).
+
+Each bank queues up to 32 queries. A queue entry frees when its query is loaded for the ring, and the port's skid holds one more query, so an idle bank takes 34 queries before query TREADY stays low.
 
 Result stream
 -------------
@@ -110,7 +112,7 @@ Ordering rules
 
 The host must keep these rules. The unit checks the second one and reports a break in IRQ_STATUS.FILL_ORDER, but a host that breaks either can stop both streams for good.
 
-1. Batches. The batch bit toggles with every new prefix. Suffix packets of every query of the old batch precede the new prefix's K packet on the fill stream, and every query of the old batch is offered before the new prefix's K packet. A query of the new batch is held at dispatch, without being accepted by a bank, until the prefix of its batch is loaded. A query of the old batch that comes later waits for a prefix of its batch.
+1. Batches. The batch bit toggles with every new prefix. After rst_n or an MBIST run the first prefix may carry either batch bit. A query of the old batch belongs to the loaded prefix if it was taken at the query port, or was being offered there, when the first beat of the next prefix's K packet was taken at the fill port. Suffix packets of every query that belongs to the loaded prefix precede that K packet on the fill stream. Every later query is held at dispatch, without being accepted by a bank, until a prefix of its batch bit is loaded after that K packet. A query of the new batch is held in the same way until the prefix of its batch is loaded. A held query does not hold off the refill. Queries leave dispatch in the order they were taken, so a query of the old batch offered after one of the new batch waits behind it for a later prefix of its batch. A query's suffix packets follow the V packet of the prefix that it attends to, also for the first prefix after rst_n or MBIST.
 2. Suffix order. Suffix packets follow the order of the whole query stream, over all banks, counting only queries with S > 0. A suffix packet waits at fill ingress until its query has been accepted.
 
 Where requests meet
@@ -137,10 +139,16 @@ Read-out stall against broadcast V              A read-out stall is taken only w
 Merge arbitration                               Round robin over the banks with a partial ready, starting after
                                                 the bank last served, and only while the result buffer is free.
 AHB access during a core reset                  ERROR response, two cycles. An access that is outstanding when
-                                                the core reset asserts also ends with ERROR.
+                                                rst_n asserts ends with ERROR, or with OKAY if the core has
+                                                already served it. A write is then undone by the reset. An
+                                                access that begins after the assertion gets ERROR.
 MBIST against traffic                           MBIST starts only while every bank is idle, no query is queued
-                                                and no fill packet is open. While it runs every TREADY is low.
-                                                It ends with every store empty, including the prefix.
+                                                and no fill packet is open. A query held at dispatch counts as
+                                                queued. A fill packet is open from the cycle its first beat is
+                                                taken at the port until its last beat is written. MBIST also
+                                                waits while a prefix fill is open (STATUS[2]). While it runs
+                                                every TREADY is low. It ends with every store empty, including
+                                                the prefix.
 Two queries to one bank                         Served in arrival order.
 =============================================== ===============================================================
 
@@ -159,8 +167,9 @@ Offset   Name         Access Fields
 0x008    IRQ_STATUS   W1C    [0] NAN, [1] FILL_ORDER, [2] QUERY_LEN, [3] MBIST_DONE,
                              [4] PREFIX_LOADED
 0x00c    IRQ_ENABLE   RW     [4:0] enables for IRQ_STATUS bits, reset 0
-0x010    RESULTS      RO     results sent since reset, wraps at 2^32
-0x014    QUERIES      RO     queries accepted since reset, wraps at 2^32
+0x010    RESULTS      RO     results whose last beat has been sent since reset, wraps at 2^32
+0x014    QUERIES      RO     queries sent to a bank since reset, wraps at 2^32. A query held at
+                             dispatch is counted when it leaves for its bank.
 ======== ============ ====== ==================================================================
 
 irq is high while any enabled IRQ_STATUS bit is set. It follows IRQ_STATUS with a few cycles of crossing delay.
@@ -184,7 +193,7 @@ BYPASS      1111 and all   1      bypass
 
 A clean run reads 5,126 cycles in MBIST_STAT[15:0]: 20 operations on each of 256 words, three cycles to drain the last compare and three register stages between the top and the banks.
 
-The MBIST request is a four-phase handshake. Update-DR of MBIST_START with 1 sets the request. The request falls by itself once the acknowledge has crossed back into tck, so tck must run until MBIST_STAT shows done. The request is cleared at once by trst_n or rst_n, so a core reset with tck stopped leaves no request behind.
+The MBIST request is a four-phase handshake. Update-DR of MBIST_START with 1 sets the request. A request clears MBIST_STAT, which shows done again when its run ends. A further request before MBIST_STAT shows done has no effect. The request falls by itself once the acknowledge has crossed back into tck, so tck must run until MBIST_STAT shows done. The request is cleared at once by trst_n or rst_n, so a core reset with tck stopped leaves no request behind. A request made while rst_n is low, or within two tck edges after it rises, is dropped.
 
 Resets
 ------
@@ -200,15 +209,23 @@ Reset     Minimum length             Effect of this reset alone
 ========= ========================== ==================================================================
 rst_n     16 clk cycles              Clears the core: stores empty, queues empty, passes and partials
                                      dropped, fill, query and result streams idle with TREADY and
-                                     TVALID low. An outstanding AHB access ends with ERROR and later
-                                     accesses get ERROR until the reset is released. Clears the MBIST
-                                     request in the tck domain.
+                                     TVALID low. An AHB access that is outstanding when rst_n asserts
+                                     ends with ERROR, or with OKAY if the core has already served it.
+                                     A write is then undone by the reset. An access that begins after
+                                     the assertion gets ERROR. An access that begins within 2 clk and
+                                     3 hclk cycles after rst_n rises may still get ERROR. Clears the
+                                     MBIST request in the tck domain.
 hresetn   4 hclk cycles              Clears the AHB slave and the hclk side of the register handshake.
-                                     The core side drops a transfer that is in flight. The core keeps
+                                     The slave stops at the assertion, so no request rises and no bus
+                                     register loads while hresetn is low. A write whose data the slave
+                                     took before hresetn fell may land. The core drops it if its copy
+                                     of hresetn falls before it has made the access. The core keeps
                                      running.
-trst_n    8 clk cycles               Clears the TAP and the tck side of the MBIST handshake. The core
-                                     side drops a request that has not started. A running MBIST
-                                     finishes.
+trst_n    8 clk cycles               Clears the TAP and the tck side of the MBIST handshake. trst_n
+                                     drops a request unless its run has begun. A request that trst_n
+                                     meets before STATUS[7] rises is dropped, one that it meets 8 or
+                                     more core cycles after is run, and in between either can happen.
+                                     A running MBIST finishes.
 ========= ========================== ==================================================================
 
 Hardened bank ports
@@ -231,7 +248,7 @@ fill_kv            in    1         0 K, 1 V
 fill_addr          in    8         beat index in the packet: token addr[7:1], half addr[0]
 fill_last          in    1         last beat of the packet
 fill_data          in    256
-fill_credit        out   1         one pulse for each beat written; four credits per bank
+fill_credit        out   1         one pulse for each beat written; five credits per bank
 fill_k_limit       out   8         tokens the current or next K packet may write
 fill_v_limit       out   8         tokens the current or next V packet may write
 query_valid        in    1         query beat

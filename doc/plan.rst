@@ -147,7 +147,7 @@ Hold uncertainty is 8 ps on every clock. The three clocks are asynchronous in fu
 
 Every crossing is a four-phase level handshake on two-flop synchronizers (``cdc_sync``), with the data held stable while the request is high. The constraints bound each first stage with a maximum delay of one core period. The AHB-Lite registers live on clk, so every register access crosses both ways. The MBIST request crosses from tck to clk and its status back.
 
-Each reset asserts asynchronously at its pin, is synchronized in its own domain, and then acts as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The TAP and the tck side of the MBIST handshake are the exception: trst_n clears them directly, and they are not scanned. The MBIST request flop is also cleared directly by rst_n, so that a core reset with tck stopped cannot leave a request that would start MBIST later and erase a prefix. Each reset is also brought into the other domains, so that a reset of either side clears both sides of a handshake.
+Each reset asserts asynchronously at its pin, is synchronized in its own domain, and then acts as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The exceptions are the resets that can be shorter than a period of the clock they clear, and the hclk slave, which must stop at the assertion of hresetn. trst_n (8 ns against a 20 ns tck) and rst_n in the tck domain (16 ns) pass through reset synchronizers with an asynchronous clear (``reset_sync``), which assert with the pin and release on the second tck edge. The TAP and the tck side of the MBIST handshake take them as asynchronous clears and are not scanned. The MBIST request flop is cleared by the tck copy of rst_n as well, so that a core reset with tck stopped cannot leave a request that would start MBIST later and erase a prefix. hresetn passes a ``reset_sync`` on hclk too, so the slave's synchronous reset falls with the pin; its two flops are the only hclk flops left off the scan chains. Each reset is also brought into the other domains, so that a reset of either side clears both sides of a handshake.
 
 The minimum lengths in the interface document follow from what each reset must clear. rst_n passes two synchronizer stages, one top register and the bank's input register before the last core flop sees it, and its synchronized copy must reach hclk (two hclk edges) to end an outstanding access with ERROR. Sixteen core cycles cover that with margin. hresetn must span two hclk edges for its synchronizer and one more for the slave, so four hclk cycles. trst_n clears the TAP at once, and its copy in clk needs three core edges, so eight core cycles.
 
@@ -161,7 +161,7 @@ Modes
 Scan and MBIST
 --------------
 
-There are 32 chains at scan_in[31:0] and scan_out[31:0], eight in each bank. Top chain i enters bank i/8 as its chain i mod 8 through the DLLx1 lockup latch of the RTL, and leaves it through a second DLLx1 latch into a top segment that ends at scan_out[i]. The segment follows the bank, so the RTL's latch keeps scan_in as its input and the proofs against the RTL find it unchanged. All scan pins sit on the south edge with the other test pins. Every flop on clk and hclk is scanned. scan_en and test_mode reach the scan enables and clock-gate test enables without a register, because a scanned port register would shift them away on the first shift clock. Our own odb script swaps flops to SDFH and stitches chains by location, since scan_replace fails on ASAP7. SDFH has only QN, so chains invert.
+There are 32 chains at scan_in[31:0] and scan_out[31:0], eight in each bank. Top chain i enters bank i/8 as its chain i mod 8 through the DLLx1 lockup latch of the RTL, and leaves it through a second DLLx1 latch into a top segment that ends at scan_out[i]. The segment follows the bank, so the RTL's latch keeps scan_in as its input and the proofs against the RTL find it unchanged. All scan pins sit on the south edge with the other test pins. Every flop on clk and hclk is scanned, except the two flops of the hresetn synchronizer, which clear asynchronously. scan_en and test_mode reach the scan enables and clock-gate test enables without a register, because a scanned port register would shift them away on the first shift clock. Our own odb script swaps flops to SDFH and stitches chains by location, since scan_replace fails on ASAP7. SDFH has only QN, so chains invert.
 
 In func and mbist nothing that enters at scan_in is captured and nothing outside strobes scan_out, so the scan ports are bounded there as asynchronous ports, by one core period with no clock; the tester's 40% budget applies in shift. In func and mbist the constraints also cut setup to the banks' scan_in pins. The cut is safe because scan_en is held at 0 in those modes and reaches the SE pin of every scan flop without a register (the floorplan check fails any SE pin that buffers, or inverters in pairs, do not lead back to scan_en), so SI is never selected and no path that ends at SI can change a captured value. The bank's timing model keeps its setup check on scan_in without that condition, which is why the cut is needed.
 

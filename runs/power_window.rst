@@ -1,55 +1,64 @@
-Power window of the sustained workload
-======================================
+Power window of the peak run
+============================
 
-Sign-off takes the activity for power and static IR drop from the bench's workload run (``+test=workload``). Averaged over the whole run, that activity also covers the prefix load before the first query and the tail after the fill has ended, which both lower the figure. The bench now prints the interval in which every bank works through its queries while the suffix fill runs, and both sign-off configurations average power over it with ``from_ns = "peak_from_ns"`` and ``to_ns = "peak_to_ns"`` in their ``[power]`` tables.
+The specification judges static IR drop at 1.25 times the power of the peak workload, in which all four banks are on a prefix pass while a block fill runs. Sign-off's power and IR checks average the activity of one bench run over a window. They used to take it from the workload run (``+test=workload``, 1,141.870 ns to 46,693.870 ns), where the peak held in only 0.316 of the cycles, because every round of that run also has suffix passes, during which the fill is paced by the pass's read pointer. The IR figures at that window's average power (1.18% at the top, 0.90% in the bank) therefore do not show the target.
+
+We added a run for power, ``+test=peak``, and set ``workload = "test=peak"`` in the ``[power]`` tables of ``signoff/attn_top.toml`` and ``signoff/attn_bank.toml``. Both still read ``from_ns = "peak_from_ns"`` and ``to_ns = "peak_to_ns"``. The workload run is unchanged and still measures throughput.
+
+Run
+---
+
+The peak run loads prefix A, sends one query with S = 128 to every bank (cases ``work0`` to ``work3``) and holds the fill until 64 cycles after the last query is accepted. It then streams the eight suffix packets, K then V of each query in query order, with fill TVALID high. Every result is checked against the model as in the other runs.
+
+A bank's suffix store holds 128 tokens of K and of V, 512 beats, and no store is read during a prefix pass. At most 2,048 beats can therefore be taken while all four banks are on their prefix passes, and the run takes all of them. The fill takes a beat every cycle into a bank whose store has room, so they need about 2,048 cycles, half of a prefix pass (4,096 cycles at CHUNKS = 16).
 
 Rule
 ----
 
-The window is taken from port events alone, so the same rule holds on the gate-level netlist that the power check simulates. Pass starts are not visible at the ports.
+The window comes from port events alone, so the netlist run that the power check simulates gives the same one.
 
-* It opens at the later of two events: the acceptance of the last bank's first query (its second beat at the query port) and the first suffix beat accepted on the fill port. An idle bank joins the ring at the next token boundary after its query is loaded, so its first prefix pass starts one token (16 cycles) plus the query load after the acceptance at most. In the RTL run the last bank to start (bank 3) began its pass 27 cycles after its query was accepted.
-* It closes at the earlier of the last suffix beat accepted on the fill port and the first result of any bank's last query but one. In this workload the fill ends first. Closing at the result would add the last round of prefix passes, which runs without the fill.
-* The run fails when no suffix beat was seen or the window is empty.
+* It opens at the first suffix beat taken at the fill port. A pass start is not seen at the ports, but an idle bank joins the ring at the next token boundary after its query is loaded, and the fill is held for 64 cycles (4 tokens) after the last query is accepted. In the RTL run bank 3 began its pass 27 cycles after its query was accepted.
+* It closes at the last suffix beat taken, which must come less than one prefix pass after the first query was accepted.
+* The fill ingress spends two cycles opening each suffix packet (one to check the query and latch the bank, one to load the token limit), and the port skid passes those cycles on, so the port takes no beat in two cycles of every packet. The run counts them at the port and prints ``peak_gap_cycles``.
+* The run fails if the window is shorter than 1,000 cycles, opens early, closes late, or has more than 16 cycles without a beat.
 
 Window of the run
 -----------------
 
-At LANES = 4 and a 1.0 ns clock the workload run prints::
+At LANES = 4 and a 1.0 ns clock, ``+test=peak`` prints::
 
-    FIGURE peak_from_ns 1141.870
-    FIGURE peak_to_ns 46693.870
+    FIGURE peak_from_ns 1225.870
+    FIGURE peak_to_ns 3288.870
+    FIGURE peak_cycles 2064
+    FIGURE peak_gap_cycles 16
 
-The window is 45,552 ns of a run of 52,133 cycles. The bench runs of ``signoff/attn_top.toml`` and ``signoff/attn_bank.toml`` (``--only lock,design,bench``) both pass with these lines and report bench_peak_from_ns = 1141.87 and bench_peak_to_ns = 46693.87.
+The bench runs of both configurations (``--only lock,design,bench``) pass and report bench_peak_from_ns = 1225.87, bench_peak_to_ns = 3288.87 and bench_peak_gap_cycles = 16. The peak run takes 0.5 to 0.8 s. The eleven runs took 35.5 s together in the top's bench run and 31.0 s in the bank's, against the 40 s allowed, on a machine shared with other jobs.
 
 Activity
 --------
 
-We traced the RTL run cycle by cycle with a probe module bound into the bench, which is not kept in the repository. At every rising edge of clk it sampled the pass state of each bank (``dut.u_bankN.u_ctrl.state`` equal to PREFIX, for N = 0 to 3) and the fill handshake at the top's ports (``fill_tvalid && fill_tready``). A cycle counts as peak when all four banks are on a prefix pass and a fill beat is accepted.
+We traced the RTL run with a probe module bound into the bench, which is not kept in the repository. At every rising edge of clk it sampled the pass state of each bank (``dut.u_bankN.u_ctrl.state`` equal to PREFIX, for N = 0 to 3) and the fill handshake at the top's ports (``fill_tvalid && fill_tready``), and counted the edges from ``peak_from_ns`` to ``peak_to_ns``. A cycle counts as peak when all four banks are on a prefix pass and a fill beat is taken.
 
-================================ ======== ===== ============== ========= ===============
-Part of the run                  Cycles   Peak  All four banks Fill beat Banks on prefix
-                                                on prefix pass           pass, mean
-================================ ======== ===== ============== ========= ===============
-inside the window                45,553   0.316 0.675          0.360     2.71
-outside the window               6,580    0.000 0.283          0.157     1.14
-whole run                        52,133   0.276 0.626          0.334     2.51
-window closed at the result      47,762   0.301 0.683          0.343     2.74
-================================ ======== ===== ============== ========= ===============
+============================ ============== ======== ===== ============== ========= ===============
+Window                       Run            Cycles   Peak  All four banks Fill beat Banks on prefix
+                                                           on prefix pass           pass, mean
+============================ ============== ======== ===== ============== ========= ===============
+1,141.870 to 46,693.870 ns   test=workload  45,553   0.316 0.675          0.360     2.71
+1,225.870 to 3,288.870 ns    test=peak      2,064    0.992 1.000          0.992     4.00
+============================ ============== ======== ===== ============== ========= ===============
 
-The last row closes the window at the first result of a bank's last query but one (48,902.870 ns) instead of the last suffix beat.
+In the peak run's window all four banks are on their prefix passes in every cycle, and 2,048 of the 2,064 cycles are peak. The 16 that miss are the packet openings, in pairs 258 cycles apart from 1,228.870 ns to 3,035.870 ns. The four banks stay on their prefix passes from 1,186.870 ns to 5,264.870 ns, so the window closes 1,976 cycles before the first of them leaves. No peak cycle of the run (8,811 cycles) lies outside the window.
 
-All 14,389 peak cycles of the run lie inside the window. Outside it are the reset and the prefix load (1,141 cycles, with the 1,024 prefix beats) and the tail (5,439 cycles), which holds the last prefix passes without fill (1,865 cycles), the last suffix passes and the result read-out. Inside the window the peak holds in about a third of the cycles, because every round also has a suffix pass, during which the fill is paced by the pass's read pointer at about two beats every 16 cycles. The window's average is therefore below the power of a cycle in which the peak holds, and that average is what the IR check scales by 1.25.
+The bank's configuration takes its power from bank 0 (``dut.u_bank0``) in the same run and window, and the top counts every bank copy at that power. Bank 0 is on its prefix pass in every cycle of the window but takes fill beats (``fill_valid``) in only 512 of them, so the bank's figure counts its fill path at a quarter of the rate of a bank that is being filled. Macro power counts at the every-cycle figures in any case.
 
-The trace came from these commands, with the probe in ``build/power/activity_probe.sv`` and a short script that splits the trace at the printed window::
+The probe was built and run with these commands::
 
-    verilator --binary --timing -j 2 -Wno-fatal --top-module attn_tb rtl/attn_pkg.sv rtl/*.sv \
-        rtl/models/*.sv tb/cells/*.sv tb/axis_check.sv tb/attn_tb.sv build/power/activity_probe.sv \
-        --Mdir build/power/obj_act -o attn_tb
-    build/power/obj_act/attn_tb +test=workload +period_ns=1 > build/power/workload.log
-    python3 build/power/activity.py build/power/workload.log build/power/activity.trace 48902.870
+    verilator --binary --timing -j 4 -Wno-fatal --top-module attn_tb rtl/attn_pkg.sv rtl/*.sv \
+        rtl/models/*.sv tb/cells/*.sv tb/axis_check.sv tb/attn_tb.sv build/peak_power/probe/peak_probe.sv \
+        --Mdir build/peak_power/obj_probe -o attn_tb
+    build/peak_power/obj_probe/attn_tb +test=peak +period_ns=1
 
 Not run
 -------
 
-The figures are from the RTL in Verilator. The netlist is simulated without delays and sees the same port events, but we have not run the workload on a netlist, nor the power and IR checks, which need the final layout. Coverage and mutants were not run after this change.
+The figures are from the RTL in Verilator. We have not run ``+test=peak`` on a netlist, nor the power and IR checks, which need the final layout. The IR figures in the README and in the bank's row of signoff/pending still come from the workload window and must be judged again at the peak run's power. Coverage and mutants were not run after this change.
