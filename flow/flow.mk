@@ -11,7 +11,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_BANK = $(ORFS) DESIGN_CONFIG=$(ATTN_ROOT)/flow/attn_bank/config.mk WORK_HOME=$(FLOW_BUILD)/attn_bank
 ORFS_TOP  = $(ORFS) DESIGN_CONFIG=$(ATTN_ROOT)/flow/attn_top/config.mk WORK_HOME=$(FLOW_BUILD)/attn_top \
-  FLOW_BUILD=$(FLOW_BUILD)
+  FLOW_BUILD=$(FLOW_BUILD) BANK_TIMING_VIEWS=$(FLOW_BUILD)/attn_bank/abstract_edge
 
 BANK_RESULTS = $(FLOW_BUILD)/attn_bank/results/asap7/attn_bank/base
 BANK_VARS    = $(FLOW_BUILD)/attn_bank/objects/asap7/attn_bank/base/vars.tcl
@@ -46,7 +46,8 @@ FLOW_HOOKS = $(addprefix $(ATTN_ROOT)/flow/,cts_pre.tcl cts_post.tcl post_global
   scan_swap.tcl scan_stitch.tcl scan_map.tcl macro_align.tcl synth_memories.tcl)
 TOP_STAGE_FILES = $(ATTN_ROOT)/flow/attn_top/config.mk $(sort $(wildcard $(ATTN_ROOT)/flow/attn_top/*.tcl)) \
   $(FLOW_HOOKS) $(sort $(wildcard $(ATTN_ROOT)/constraints/*.sdc)) \
-  $(addprefix $(BANK_VIEWS)/,attn_bank.lef attn_bank_slow.lib attn_bank_typical.lib attn_bank_fast.lib)
+  $(addprefix $(BANK_VIEWS)/,attn_bank.lef attn_bank_slow.lib attn_bank_typical.lib attn_bank_fast.lib) \
+  $(addprefix $(FLOW_BUILD)/attn_bank/abstract_edge/,attn_bank_slow.lib attn_bank_fast.lib)
 ECO_FILES = $(ATTN_ROOT)/flow/eco.tcl $(sort $(wildcard $(ATTN_ROOT)/constraints/*.sdc))
 # $(call staged,name,output,inputs,command): the command in single quotes, run by sh -c
 staged = $(STAMP) make $(STAMPS)/$(1) $(2) "$(STAMP_KEY)" $(3) -- sh -c $(4)
@@ -107,13 +108,13 @@ flow-bank-abstract: flow-bank-eco
 	    SDC=constraints/attn_bank_views.sdc OUT=$(BANK_VIEWS),write_abstract.tcl) || exit 1; \
 	done
 
-# The bank's views at an input edge, which the top's ECO rounds marked ':edge' read (flow/write_edge_views.tcl).
+# The bank's views at an input edge, which the top's placement and every stage after it read (flow/write_edge_views.tcl).
 BANK_EDGE_VIEWS = $(FLOW_BUILD)/attn_bank/abstract_edge
 BANK_EDGE_PS    = 150
 flow-bank-edge-views: flow-bank-eco
 	$(STAMP) make $(STAMPS)/bank_edge_views $(BANK_EDGE_VIEWS)/attn_bank_fast.lib "$(STAMP_KEY) edge=$(BANK_EDGE_PS)" \
 	  $(BANK_FINAL) $(BANK_DONE)/6_final.spef $(ATTN_ROOT)/flow/write_edge_views.tcl \
-	  $(ATTN_ROOT)/flow/limit_view_inputs.py \
+	  $(ATTN_ROOT)/flow/limit_view_inputs.py $(ATTN_ROOT)/flow/view_derates.tcl $(ATTN_ROOT)/flow/fold_view_derates.py \
 	  $(ATTN_ROOT)/constraints/attn_bank_views.sdc $(ATTN_ROOT)/constraints/attn_bank_common.sdc -- sh -c '\
 	  for corner in slow fast; do \
 	    $(call openroad,ABSTRACT_CORNER=$$corner VARS=$(BANK_VARS) ODB=$(BANK_FINAL) SPEF=$(BANK_DONE)/6_final.spef \
@@ -124,12 +125,12 @@ flow-bank-edge-views: flow-bank-eco
 
 # TOP
 flow-top-synth: flow-bank-early-views
-	$(ORFS_TOP) BANK_VIEWS=$(BANK_EARLY_VIEWS) synth
+	$(ORFS_TOP) BANK_VIEWS=$(BANK_EARLY_VIEWS) BANK_TIMING_VIEWS=$(BANK_EARLY_VIEWS) synth
 
 # Synthesis needs only the bank's timing, so it reads the placed bank's views and can start early. Placement and
 # everything after it read the routed bank's: the placed bank's abstract lacks the obstructions of its routing,
 # and a top routed against it shorted to the bank's wires. The later stages run without ORFS's dependency check.
-flow-top-place: flow-bank-abstract flow-top-synth
+flow-top-place: flow-bank-abstract flow-bank-edge-views flow-top-synth
 	$(ORFS_TOP) floorplan place place_repair_timing vars
 	$(call openroad,VARS=$(TOP_VARS) ODB=$(TOP_PLACED) SDC=constraints/attn_top_func.sdc,report_place.tcl) \
 	  | tee $(FLOW_BUILD)/attn_top/place_report.txt
@@ -151,37 +152,22 @@ flow-top-final: flow-top-route
 # (flow/attn_top/) edits the last round's database, timed with its SDC (constraints/) on the flow's extraction in
 # the first round and on a fresh one after. A round with no edit listed is skipped; with none at all the variant
 # is a copy of the routed top.
-# A round whose entry ends in ':edge' reads the bank's edge views (flow-bank-edge-views) in place of the views
-# the top was built with, so that its repairs hold every net into a bank pin to BANK_EDGE_PS. Its vars file sources
-# the top's and swaps the two views at run time: the top's vars.tcl is written again at every make and its content
-# follows make's command line, so a copy of it would change a round's inputs with no change to the round.
-TOP_ECO_ROUNDS = eco.txt:attn_top_func.sdc eco_2.txt:attn_top_shift.sdc eco_3.txt:attn_top_flow.sdc \
-  eco_4.txt:attn_top_shift.sdc eco_5.txt:attn_top_func.sdc eco_6.txt:attn_top_flow.sdc:edge
+# The lists eco.txt to eco_7.txt were rounds on the layout of an earlier netlist and name its cells; they ran at
+# commit 77ace64 and take no part in this build.
+TOP_ECO_ROUNDS =
 top_eco = $(call openroad,NUM_CORES=$(FLOW_CORES) ECO_ROUTE_TCL=flow/attn_top/route_layers.tcl \
   ECO_PLACE_ARGS="-max_displacement {3200 640}" $(1),eco.tcl)
-TOP_EDGE_VARS = $(FLOW_BUILD)/attn_top/eco_edge_vars.tcl
-EDGE_LIBS     = $(addprefix $(BANK_EDGE_VIEWS)/,attn_bank_slow.lib attn_bank_fast.lib)
 flow-top-eco: flow-top-final flow-bank-edge-views
 	mkdir -p $(TOP_ECO)
 	cmp -s $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/round0.odb || cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/round0.odb
-	printf '%s\n' '# Written by flow/flow.mk (flow-top-eco): the top'"'"'s vars with the bank'"'"'s edge views in place of its views.' \
-	  'source $(TOP_VARS)' \
-	  'foreach {name corner} {SLOW_LIB_FILES slow FAST_LIB_FILES fast} {' \
-	  '  set view $(BANK_VIEWS)/attn_bank_$$corner.lib' \
-	  '  if {[lsearch -exact $$::env($$name) $$view] < 0} { error "$$name does not name $$view" }' \
-	  '  set ::env($$name) [lreplace $$::env($$name) [lsearch -exact $$::env($$name) $$view] \' \
-	  '    [lsearch -exact $$::env($$name) $$view] $(BANK_EDGE_VIEWS)/attn_bank_$$corner.lib]' \
-	  '}' > $(TOP_EDGE_VARS).new
-	cmp -s $(TOP_EDGE_VARS).new $(TOP_EDGE_VARS) && rm $(TOP_EDGE_VARS).new || mv $(TOP_EDGE_VARS).new $(TOP_EDGE_VARS)
 	round=0; edited=0; \
 	for entry in $(TOP_ECO_ROUNDS); do \
 	  list=flow/attn_top/$${entry%%:*}; rest=$${entry#*:}; sdc=constraints/$${rest%%:*}; next=$$((round + 1)); \
-	  vars=$(TOP_VARS); views=; \
-	  case $$rest in *:edge) vars=$(TOP_EDGE_VARS); views="$(TOP_EDGE_VARS) $(EDGE_LIBS)";; *:*) echo "bad entry $$entry"; exit 1;; esac; \
+	  case $$rest in *:*) echo "bad entry $$entry"; exit 1;; esac; \
 	  if grep -q '^[[:space:]]*[^#[:space:]]' $(ATTN_ROOT)/$$list; then \
 	    spef=; prefix=eco$$next; \
 	    if [ $$round -eq 0 ]; then spef=$(TOP_RESULTS)/6_final.spef; prefix=eco; fi; \
-	    inputs="$(TOP_ECO)/round$$round.odb $$spef $(ATTN_ROOT)/$$list $(ECO_FILES) $(ATTN_ROOT)/flow/attn_top/route_layers.tcl $$views"; \
+	    inputs="$(TOP_ECO)/round$$round.odb $$spef $(ATTN_ROOT)/$$list $(ECO_FILES) $(ATTN_ROOT)/flow/attn_top/route_layers.tcl $(TOP_STAGE_FILES)"; \
 	    key="$(STAMP_KEY) round=$$next sdc=$$sdc prefix=$$prefix"; \
 	    if $(STAMP) same $(STAMPS)/top_eco_round$$next $(TOP_ECO)/round$$next.odb "$$key" $$inputs; then \
 	      echo "stamp: ECO round $$next kept (inputs unchanged)"; \
@@ -190,7 +176,7 @@ flow-top-eco: flow-top-final flow-bank-edge-views
 	      $(STAMP) write $(STAMPS)/top_eco_round$$next $(TOP_ECO)/round$$next.odb "$$key" $$inputs || exit 1; \
 	    else \
 	      rm -f $(STAMPS)/top_eco_round$$next; \
-	      $(call top_eco,VARS=$$vars ODB=$(TOP_ECO)/round$$round.odb ECO_FIXES=$$list ECO_SDC=$$sdc ECO_SPEF=$$spef ECO_PREFIX=$$prefix \
+	      $(call top_eco,VARS=$(TOP_VARS) ODB=$(TOP_ECO)/round$$round.odb ECO_FIXES=$$list ECO_SDC=$$sdc ECO_SPEF=$$spef ECO_PREFIX=$$prefix \
 	        OUT_ODB=$(TOP_ECO)/round$$next.odb) || exit 1; \
 	      $(STAMP) write $(STAMPS)/top_eco_round$$next $(TOP_ECO)/round$$next.odb "$$key" $$inputs || exit 1; \
 	    fi; \

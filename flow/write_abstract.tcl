@@ -2,7 +2,8 @@ source $::env(VARS)
 
 # TIMING VIEW
 # Each corner gets a session of its own, because with several loaded every view takes the slow clock-to-output.
-# The SDC sets no port drivers, because write_timing_model would add the driver to every arc.
+# The SDC sets no port drivers, because write_timing_model would add the driver to every arc. The routed views'
+# input constraints then take the derated share of the bank's paths (view_derates.tcl), which the writer leaves out.
 set corner $::env(ABSTRACT_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
@@ -24,6 +25,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 file mkdir $::env(OUT)
 set lib_file $::env(OUT)/attn_bank_$corner.lib.new
 write_timing_model -library_name attn_bank_$corner $lib_file
+if {$routed} {
+  set derate_file $::env(OUT)/attn_bank_$corner.derates
+  source [file dirname [info script]]/view_derates.tcl
+  exec python3 [file dirname [info script]]/fold_view_derates.py $derate_file $lib_file $lib_file >@ stdout
+}
 
 # A view from the placed bank, which CI uses for the early top checks, would take the wire delay of the
 # unbuffered clk net (2.3 to 4.4 ns) as its clock tree path, so the path is set to zero there.

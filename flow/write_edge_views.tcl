@@ -1,12 +1,11 @@
-# THE BANK'S TIMING VIEWS AT AN INPUT EDGE, FOR THE TOP'S ECO ROUNDS
-# The views that the top is built with (write_abstract.tcl) are taken at an ideal input edge and carry no limit on
-# their inputs, so nothing that times the top with them sees the edge a top net brings to a bank pin: the fifth
-# round's broadcast nets reached bank pins with up to 1.22 ns at SS, 509 pins over 320 ps, and flat timing read 589
-# pins inside the banks over their Liberty limit and setup -61.2 ps across the boundary. These views hold a round's
-# repairs to an edge of EDGE_PS at every bank input: the slow view's setup and hold constraints are taken with that
-# edge on every data input, and make then gives each input pin of both views max_transition EDGE_PS
-# (flow/limit_view_inputs.py). The fast view stays at an ideal edge, which is the pessimistic side for hold. They
-# serve the ECO's repairs; sign-off and the hand-off read the views the top was built with, with a limit of their own.
+# THE BANK'S TIMING VIEWS AT AN INPUT EDGE, FOR THE TOP'S LAYOUT
+# The views written by write_abstract.tcl are taken at an ideal input edge and carry no limit on their inputs, so
+# nothing that times the top with them sees the edge a top net brings to a bank pin (an earlier top's broadcast nets
+# reached bank pins with up to 1.22 ns at SS). The top's placement, tree, route and ECO rounds read these views
+# instead: the slow view's setup and hold constraints are taken with an edge of EDGE_PS on every data input, and
+# make then gives each input pin of both views max_transition EDGE_PS (flow/limit_view_inputs.py), so that the top's
+# repairs hold those nets to it. The fast view stays at an ideal edge, which is the pessimistic side for hold.
+# Sign-off and the hand-off read the views of write_abstract.tcl, with a limit of their own.
 #   ABSTRACT_CORNER=slow|fast VARS=<bank vars.tcl> ODB=<bank 6_final.odb> SPEF=<bank 6_final.spef> EDGE_PS=150 \
 #     OUT=<folder> openroad -no_init -exit flow/write_edge_views.tcl   (writes OUT/attn_bank_CORNER_model.lib)
 # One corner a session: with several loaded, every view takes the slow clock-to-output.
@@ -31,4 +30,7 @@ if {$corner eq "slow"} {
 file mkdir $::env(OUT)
 set lib_file $::env(OUT)/attn_bank_${corner}_model.lib
 write_timing_model -library_name attn_bank_${corner}_edge$edge $lib_file
+set derate_file $::env(OUT)/attn_bank_${corner}.derates
+source [file join $::env(ATTN_ROOT) flow/view_derates.tcl]
+exec python3 [file join $::env(ATTN_ROOT) flow/fold_view_derates.py] $derate_file $lib_file $lib_file >@ stdout
 utl::info FLW 884 "Wrote $lib_file[expr {$corner eq "slow" ? ", its constraints at an input edge of $edge ps" : ""}]."

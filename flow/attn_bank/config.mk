@@ -7,7 +7,11 @@ export FLOW_DIR        = $(ATTN_ROOT)/flow
 export PDK_VIEWS       = $(FLOW_HOME)/platforms/asap7
 
 # SOURCES
-ATTN_RTL              ?= $(ATTN_ROOT)/rtl/attn_pkg.sv $(filter-out %/attn_pkg.sv,$(wildcard $(ATTN_ROOT)/rtl/*.sv))
+# The bank's own files (designs/attn_bank.json), so that a change to the top's RTL leaves the bank's layout alone.
+BANK_RTL_NAMES         = attn_pkg attn_bank bank_acc bank_ctrl bank_dot bank_partial bank_pv bank_query_store \
+  bank_score bank_softmax bank_suffix_store clock_gate fp32_add fp32_mul fp_scale mbist_march pv_lane rf_64x64 \
+  score_carry_save score_to_fp32 sram_256x128 sram_64x256
+ATTN_RTL              ?= $(foreach name,$(BANK_RTL_NAMES),$(ATTN_ROOT)/rtl/$(name).sv)
 export VERILOG_FILES   = $(ATTN_RTL)
 export SDC_FILE        = $(ATTN_ROOT)/constraints/attn_bank_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000

@@ -27,8 +27,11 @@ export ADDITIONAL_GDS  = $(FLOW_BUILD)/attn_bank/results/asap7/attn_bank/eco/6_f
 # CORNERS
 export CORNER          = WC
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PDK_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(BANK_VIEWS)/attn_bank_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PDK_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(BANK_VIEWS)/attn_bank_fast.lib
+# Placement and the stages after it time the bank with its edge views (flow/write_edge_views.tcl), which hold every
+# bank input to an edge of 150 ps, so that repair buffers the top's nets into bank pins.
+BANK_TIMING_VIEWS     ?= $(BANK_VIEWS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PDK_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(BANK_TIMING_VIEWS)/attn_bank_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PDK_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(BANK_TIMING_VIEWS)/attn_bank_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PDK_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(BANK_VIEWS)/attn_bank_typical.lib
 
 # SYNTHESIS
