@@ -1170,8 +1170,13 @@ module attn_tb;
   // so every bank is on its prefix pass from the first suffix beat. The window runs from the first
   // accepted suffix beat to the last, which must come within one prefix pass of the first query. The fill
   // ingress spends two cycles opening each suffix packet, so the port misses two beats a packet.
-  localparam int PEAK_HOLD_CYCLES = 4 * CHUNKS;
-  localparam int PEAK_MIN_CYCLES  = 1000;
+  // The suffix beats are limited to half a prefix pass, to leave room for the query loads, the hold and
+  // the packet openings. That is a full suffix (512 beats) for all four banks at LANES = 4 and for two at
+  // LANES = 8, where the other banks get queries with S = 0 and run their prefix passes without a fill.
+  localparam int PEAK_HOLD_CYCLES  = 4 * CHUNKS;
+  localparam int PEAK_MIN_CYCLES   = 1000;
+  localparam int PEAK_FILLED_BANKS = PREFIX_TOKENS * CHUNKS / 2 / (4 * SUFFIX_MAX);
+  localparam int PEAK_PACKETS      = 2 * PEAK_FILLED_BANKS;
 
   longint peak_suffix_beats = 0;
 
@@ -1191,10 +1196,14 @@ module attn_tb;
     send_prefix(PREFIX_A, 1'b0);
     wait_loaded(4000);
 
-    // One query with S = 128 in every bank
+    // One query in every bank, S = 128 where the suffix fits
     fill_hold = 1'b1;
     for (int bank = 0; bank < 4; bank++) begin
-      send_query($sformatf("work%0d", bank), bank, 1'b0);
+      if (bank < PEAK_FILLED_BANKS) begin
+        send_query($sformatf("work%0d", bank), bank, 1'b0);
+      end else begin
+        send_query(bank % 2 == 0 ? "mix0" : "mix6", bank, 1'b0);
+      end
     end
     while (query_queue.size() > 0) begin
       @(posedge clk);
@@ -1228,9 +1237,9 @@ module attn_tb;
       fail($sformatf("peak: last suffix beat at %0.3f ns, after a bank may have left its prefix pass",
                      last_suffix_beat_ns));
     end
-    if (gap_cycles > 2 * 8) begin
-      fail($sformatf("peak: %0d cycles of the window without a fill beat, more than two for each of 8 packets",
-                     gap_cycles));
+    if (gap_cycles > 2 * PEAK_PACKETS) begin
+      fail($sformatf("peak: %0d cycles of the window without a fill beat, more than two for each of %0d packets",
+                     gap_cycles, PEAK_PACKETS));
     end
     $display("FIGURE peak_from_ns %0.3f", first_suffix_beat_ns);
     $display("FIGURE peak_to_ns %0.3f", last_suffix_beat_ns);
