@@ -110,7 +110,7 @@ The plan was reviewed against the specification before design work started. Each
    * - 20
      - The bank's timing views give each input one scalar setup and hold constraint, written with no driver on the ports, that is at an ideal edge, and they carry no slew limit on their inputs. A top net that reaches a bank pin with a slow edge costs more inside the bank than the view shows, and nothing that times the top with the views sees that edge: on the make-built top's fifth round 509 of 2,540 bank input pins saw more than 320 ps at SS (bc_v_data[25] into bank 0: 1,225 ps, one INVx6 driving all four banks on 95 fF), flat timing counted 589 pins inside the banks over their Liberty limit, and setup across the boundary missed by 61 ps. Besides, write_timing_model leaves the SDC's derates out: the slow view's setup constraint at query_data[66] (-44.66 ps) is the bank's own path at nominal delay; the inputs' setup slack is 36.7 ps better at the median (up to 43.2 ps) with the derates unset, which is what the views leave out.
      - medium
-     - The hand-off and sign-off views give every bank input max_transition 300 ps (flow/limit_view_inputs.py; the first cells' Liberty limit is 320 ps), so sign-off's electrical check judges the edges. The top's ECO rounds 6 and 7 time with edge views (flow/write_edge_views.tcl: the slow view at a 150 ps input edge, both with max_transition 150 ps) and repair the nets into bank pins to that edge. Open: views whose constraints carry the derates, written from the bank's own timing of each input, and the repairs of the top held to them.
+     - The hand-off and sign-off views give every bank input max_transition 300 ps (flow/limit_view_inputs.py; the first cells' Liberty limit is 320 ps), so sign-off's electrical check judges the edges. The top's placement, tree and route time with edge views (flow/write_edge_views.tcl: the slow view at a 150 ps input edge, both with max_transition 150 ps) and repair the nets into bank pins to that edge. Every routed view takes each input's derated share into its setup and hold constraints, measured in the view's own session with the derates and without them (flow/view_derates.tcl, flow/fold_view_derates.py).
      - Sign-off's electrical check with the limited views: 601 pins over 300 ps at SS on the fifth round (up to 1.225 ns), none on the sixth (285 ps at worst, our session); flat timing of rounds 5 and 6 (runs/closure.rst, The make-built top, seventh pass); the probe of the view's constraint against the bank's own path
    * - 21
      - An ECO round ran its named edits (taps, splits, buffers by name) ahead of its repairs, in one session on one extraction. A named edit leaves its new and changed nets without parasitics, and the repairs after it timed them with no wire: round 2's split of the 200 um clock net to bank 3 made that bank's clock read about 100 ps early, hold repair started from -84.5 ps where the extraction read -14.1 ps, and it added 1,509 hold buffers on the make-built top.
@@ -143,7 +143,7 @@ The plan was reviewed against the specification before design work started. Each
      - ECO round 5 replaces the net's global route by one run of M7 in its pin's column of routing cells and a via stack at its load (flow/attn_top/eco_5.txt, the 'guide' edit of flow/eco.tcl), and routes that net alone ('reroute guided'), with no extraction in the round, since extracting the kept wires spoils them for the router. Open at global route: a layer range for the south nets, so that none of them takes the channel.
      - Our timing probe of the routed round (0 markers after 10.5 minutes at 8 threads, 171.5 um of M7): no slew miss at SS; the round's sign-off at fd74748: electrical passes, worst slew 0.315 ns elsewhere (runs/closure.rst, The make-built top, sixth pass)
    * - 27
-     - The bank's drop (0.90% on VDD, 0.83% on VSS against 0.5%) has two faults of its grid at its core. pdngen drops an M6 strap that a bus band's edge cuts: the VSS strap at y 55.449 to 55.737 um lies 0.21 um inside band 2, so the bank has 20 VSS pins against 21 VDD and band 2's cells reach VSS on M6 from one side only (about 4,000 of them over 0.5%). And the 2.16 um halos of the regfile macros g_macro[0] and [1], 12 um apart under bands 4 and 5, removed the core grid's M5 pairs beside them, leaving one pair for the cells between them, where the worst cells of both nets sit.
+     - The bank's drop (0.90% on VDD, 0.83% on VSS against 0.5% at the earlier window's power; 1.17% and 1.19% at the specified peak on the bank of runs/repair_pass.rst) has two faults of its grid at its core. pdngen drops an M6 strap that a bus band's edge cuts: the VSS strap at y 55.449 to 55.737 um lies 0.21 um inside band 2, so the bank has 20 VSS pins against 21 VDD and band 2's cells reach VSS on M6 from one side only (about 4,000 of them over 0.5%). And the 2.16 um halos of the regfile macros g_macro[0] and [1], 12 um apart under bands 4 and 5, removed the core grid's M5 pairs beside them, leaving one pair for the cells between them, where the worst cells of both nets sit.
      - high
      - Open. In the bank's grid: put a strap pair that a band edge cuts back clear of the band (the VSS strap above its VDD partner, as a pin), and keep M5 straps at the edges of a halo between close macros; then the regfiles' own nodes in bands 4 and 5 are the worst (0.71%), so their place relative to the bands is the next cause. Each needs the bank built again and the top built on its new views.
      - Probes with sign-off's ir check on copies of the bank's final database with the straps added by script: 0.904% and 0.834% as built; 0.706% and 0.651% with one more M5 pair in the gap and the VSS strap put back as a pin, VSS nodes over 0.5% from about 4,400 to 32 (runs/closure.rst, Where the bank's drop lies)
