@@ -141,7 +141,7 @@ M9     vertical   2.0      1.0       6.25          whole die, the bump landing l
 
 Each bank brings its supply out as 21 VDD and 20 VSS M6 straps (0.288 um on a 5.4 um pitch, outside the bands), which the top's M7 straps cross. In the hand-off abstract each strap is cut into 5.4 um pieces (``flow/split_supply_pins.py``): the same metal in more and shorter shapes, so that a drop analysis that joins a block to each supply shape at one point draws the bank's current along its straps, as the bank draws it, and not at their middles. A cluster's drop analysis of the unit should use that abstract, or one of its own with the same property. The prefix SRAMs connect through M4 and M5.
 
-The specification's static drop limit of 3% at 1.25 times the peak workload's power is split as 1.9% at the top and 0.5% in the bank (``doc/plan.rst``, Budgets). The top meets its share: 1.18% on VDD and 1.00% on VSS (its sign-off on the tree of a9ac792, sixth ECO round, on the database read with the cut abstract; 1.37% and 1.02% on the fifth round at fd74748; with the whole straps it read 3.22% and 3.17%, since each bank's current then entered at the straps' middles). That figure takes each bank's own grid as ideal between its pieces, so it is an estimate where a bank's current is not spread along its straps (``doc/design_review.rst``, row 25). The bank's share is not met: 0.90% on VDD and 0.83% on VSS at 85.1 mW (its sign-off at 353f4ff). Sign-off's power for the whole unit over the workload's peak window is 393.1 mW (``runs/signoff.csv``), an estimate, because the SRAMs have typical views only (``runs/power_window.rst``).
+The specification's static drop limit of 3% at 1.25 times the peak workload's power is split as 1.9% at the top and 0.5% in the bank (``doc/plan.rst``, Budgets). Power and drop are taken at the specified peak, over the run ``+test=peak`` in which all four banks are on a prefix pass while the suffix fill streams (``runs/power_window.rst``). There the bank reads 1.17% on VDD and 1.19% on VSS at 86.7 mW (its sign-off on the tree of bd4680f), so its share is not met; the top of the present netlist has not been judged. The top of the earlier netlist (77ace64), judged over the earlier workload window, read 1.18% and 1.00% at 393.1 mW for the whole unit with the bank's cut abstract, an estimate where a bank's current is not spread along its straps (``doc/design_review.rst``, row 25). All power figures are estimates, because the SRAMs have typical views only.
 
 Clocks and port timing
 ----------------------
@@ -297,16 +297,15 @@ The rows in ``signoff/pending``:
 ===================== =====================================================================================
 Row                   Figure and state
 ===================== =====================================================================================
-attn_bank:ir          0.90% on VDD and 0.83% on VSS against 0.5%, at 85.1 mW (third ECO)
+attn_bank:ir          1.17% on VDD and 1.19% on VSS against 0.5%, at 86.7 mW, the specified peak
+attn_bank:slack       hold -2.5 ps at FF at four register-file inputs
 attn_top:levels       the bank's own run is open
-attn_top:slack        setup -6.3 ps at SS, hold -0.8 ps at FF in func and -2.7 ps in shift (sixth ECO round)
-attn_top:electrical   9 slews at SS up to 0.467 ns on the sixth round's repeaters
 ===================== =====================================================================================
 
 Figures of the final run
 ------------------------
 
-The values below come from the bank of 353f4ff (its third ECO), the top that make builds (its sixth ECO round), and their sign-off runs (the top's on the tree of a9ac792, on its sign-off database). Neither level is signed off, so they are the latest figures rather than release figures.
+The values below come from the earlier netlist: the bank of 353f4ff (its third ECO), the top that make built then (its sixth ECO round), and their sign-off runs (the top's on the tree of a9ac792). The present netlist's top has not been judged, and its bank's figures are in the README. Neither level is signed off, so they are the latest figures of a whole top rather than release figures.
 
 =========================================================== ================================ ===============================
 Figure                                                      Value                            Source

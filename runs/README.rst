@@ -54,6 +54,11 @@ top, ECO 4, 8 holds      slack only +11.6   0         -0.1     0         0      
 top, make-built, ECO 4   signoff    +8.3    0         +0.3     0         0                    49,498 cells closure.rst
 top, ECO 5, first run    detailed   n/a     n/a       n/a      0         2,052,411, crashed   stopped      closure.rst
 top, make-built, final   signoff    +8.3    0         +0.3     0         0                    49,498 cells signoff_attn_top_make.txt
+bank, repair pass        signoff    +12.1   0         -2.5     0         0                    7,132        signoff_attn_bank.txt
+top, repair pass         placed     +1.9    0         0.0      not run   not run              35,875 cells repair_pass.rst
+top, repair pass         tree       +6.4    0         +8.0     not run   not run              7,520 hold   repair_pass.rst
+top, repair pass         global     -267.6  -671.2    -58.5    0         not run              n/a          repair_pass.rst
+top, repair pass, probe  global     -970.9  -36583    n/a      0         not run              50,601 cells repair_pass.rst
 ======================== ========== ======= ========= ======== ========= ==================== ============ ======================
 
 * synthesis.rst: cell counts of the first syntheses and the choice of LANES = 4.

@@ -1,7 +1,7 @@
 RTL repairs and the new layout
 ==============================
 
-Four RTL faults were mended together and both levels were laid out again from the changed RTL in one pass: the bank through its ECO, the top through route with no ECO round. Power and IR are now taken from a bench run in which all four banks are on a prefix pass while the suffix fill streams.
+Four RTL faults were mended together and both levels were laid out again from the changed RTL by one ``make signoff`` on the tree of bd4680f (FLOW_CORES = 8, SIGNOFF_CORES = 6): the bank through its ECO and its sign-off, the top through global route into detailed route, with no ECO round listed. Power and IR are now taken from a bench run in which all four banks are on a prefix pass while the suffix fill streams.
 
 The mends
 ---------
@@ -48,3 +48,12 @@ The runs
 
 * The bank's first run of this pass was rebuilt from synthesis at the stage after its route, because the bank's flow listed every RTL file and the top's were being edited; the bank now synthesizes its own files only (flow/attn_bank/config.mk). About an hour was lost.
 * The bank's ECO list named a clock buffer of the earlier netlist (FLW-0984); the move was dropped, and the fanout splits and hold buffers stay.
+* Bank sign-off (``signoff run --record``, runs/signoff_attn_bank.txt): SIGNOFF FAIL, 26 checks pass (setup +12.1 ps at SS, electrical, LVS, DRC, both proofs, crossings, gate simulation, power, coverage and mutants). Slack fails on hold at FF at four register-file inputs of the accumulators (-2.5 ps at u_pv/u_acc/g_macro[0].u_rf/u_macro/wdata_in[31], the others within 0.7 ps), which the ECO list's named hold buffers do not cover on this layout. IR is open at 1.1684% on VDD and 1.1943% on VSS against 0.5% at 86.655 mW, the power of the peak run (0.90% and 0.83% at 85.1 mW on the earlier bank and window); the worst nodes are the accumulator register files' cells at (87.0, 147.2) um, where the regfile halos removed the M5 pairs (design review row 27). Both rows were added to signoff/pending after the run, and ``signoff run --only slack,ir`` reads them as open.
+* Top, placement: setup +1.9 ps and no hold miss with the derated edge views (35,875 cells, SLVT 16.7%; build/flow/attn_top/place_report.txt). Scan: 32 chains of 180 to 182 top flops, each with its bank chain of 881 to 882 flops, and 4 flops kept off the chains.
+* Top, tree: the four bank clock pins at 244.0 to 256.7 ps against a target of 250.2 ps, hclk aligned with 12 delay buffers, 7,520 hold buffers; setup +6.4 ps and hold +8.0 ps after the stage's repair on placement parasitics.
+* Top, global route: no overflow after 30 rounds in 18.7 minutes (the earlier netlist's top took 7 minutes and 16 rounds), 788,264 um of wire. Repair then met 114 setup misses, the worst -267.6 ps at u_bank1/query_data[174] (endpoint TNS -671.2 ps), and could not repair them (RSZ-0062); hold repair took 53 minutes and 5,728 buffers from -58.5 ps at 1,585 endpoints, and the incremental route after it ended with congestion (GRT-0115). The stage took 85 minutes.
+* Our timing session on the global-route database (slow corner, func SDC, global-route parasitics): setup -970.9 ps at u_bank1/query_data[197] and -917.6 ps at u_bank3/query_data[197], TNS -36,583 ps. On that path one BUFx12f (place15912) takes 1,096.7 ps to drive 22.1 fF, the delay of a long estimated wire, and the launch register's clock arrives at 709.1 ps against the bank clock pin's 258.7 ps (and the bank view's own insertion of about 292 ps), so the top's registers launch late on global-route parasitics. Both causes are known from the earlier layout: a broadcast net routed round the banks (design review row 26) and a tree balanced on estimated wires (row 23).
+
+Not run in this pass: the top's detailed route to its end, its sign-off, flat timing and the other own checks on the new top, the hand-off views and the release bars. The top's figures above are from the flow's logs and our session, not from sign-off.
+
+Pictures: runs/attn_bank_place.png, runs/attn_bank_route.png and runs/attn_top_place.png are of this pass (make flow-images' commands); runs/attn_top_route.png is still the earlier netlist's top after its sixth ECO round.
