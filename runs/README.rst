@@ -59,6 +59,7 @@ top, repair pass         placed     +1.9    0         0.0      not run   not run
 top, repair pass         tree       +6.4    0         +8.0     not run   not run              7,520 hold   repair_pass.rst
 top, repair pass         global     -267.6  -671.2    -58.5    0         not run              n/a          repair_pass.rst
 top, repair pass, probe  global     -970.9  -36583    n/a      0         not run              50,601 cells repair_pass.rst
+top, repair pass         detailed   n/a     n/a       n/a      0         22,021 after 1 round stopped      repair_pass.rst
 ======================== ========== ======= ========= ======== ========= ==================== ============ ======================
 
 * synthesis.rst: cell counts of the first syntheses and the choice of LANES = 4.

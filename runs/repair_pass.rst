@@ -1,7 +1,7 @@
 RTL repairs and the new layout
 ==============================
 
-Four RTL faults were mended together and both levels were laid out again from the changed RTL by one ``make signoff`` on the tree of bd4680f (FLOW_CORES = 8, SIGNOFF_CORES = 6): the bank through its ECO and its sign-off, the top through global route into detailed route, with no ECO round listed. Power and IR are now taken from a bench run in which all four banks are on a prefix pass while the suffix fill streams.
+Four RTL faults were mended together and both levels were laid out again from the changed RTL by one ``make signoff`` on the tree of bd4680f (FLOW_CORES = 8, SIGNOFF_CORES = 6): the bank through its ECO and its sign-off, the top through global route and one round of detailed route, with no ECO round listed; the run was then stopped. Power and IR are now taken from a bench run in which all four banks are on a prefix pass while the suffix fill streams.
 
 The mends
 ---------
@@ -53,6 +53,8 @@ The runs
 * Top, tree: the four bank clock pins at 244.0 to 256.7 ps against a target of 250.2 ps, hclk aligned with 12 delay buffers, 7,520 hold buffers; setup +6.4 ps and hold +8.0 ps after the stage's repair on placement parasitics.
 * Top, global route: no overflow after 30 rounds in 18.7 minutes (the earlier netlist's top took 7 minutes and 16 rounds), 788,264 um of wire. Repair then met 114 setup misses, the worst -267.6 ps at u_bank1/query_data[174] (endpoint TNS -671.2 ps), and could not repair them (RSZ-0062); hold repair took 53 minutes and 5,728 buffers from -58.5 ps at 1,585 endpoints, and the incremental route after it ended with congestion (GRT-0115). The stage took 85 minutes.
 * Our timing session on the global-route database (slow corner, func SDC, global-route parasitics): setup -970.9 ps at u_bank1/query_data[197] and -917.6 ps at u_bank3/query_data[197], TNS -36,583 ps. On that path one BUFx12f (place15912) takes 1,096.7 ps to drive 22.1 fF, the delay of a long estimated wire, and the launch register's clock arrives at 709.1 ps against the bank clock pin's 258.7 ps (and the bank view's own insertion of about 292 ps), so the top's registers launch late on global-route parasitics. Both causes are known from the earlier layout: a broadcast net routed round the banks (design review row 26) and a tree balanced on estimated wires (row 23).
+
+* Top, detailed route: 22,021 markers after the first router round (13 minutes at 8 threads; the earlier netlist's top read 22,751 after its first and ended clean after 30 rounds, 80 minutes). The run was stopped in the second round so that this pass could land.
 
 Not run in this pass: the top's detailed route to its end, its sign-off, flat timing and the other own checks on the new top, the hand-off views and the release bars. The top's figures above are from the flow's logs and our session, not from sign-off.
 

@@ -10,10 +10,10 @@ The specification with floorplan, clocking and grids is [doc/plan.rst](doc/plan.
 Status
 ------
 
-Neither level is signed off. This pass mended four RTL faults (the fill port's rate, the batch boundary at dispatch, the AHB slave and the TAP at their reset pins), moved power and IR to the specified peak, and laid both levels out again from the changed RTL in one `make signoff` ([runs/repair_pass.rst](runs/repair_pass.rst)). Figures of this pass come from one `make signoff` on the tree of commit bd4680f (FLOW_CORES = 8, SIGNOFF_CORES = 6), which had taken the top into detailed route when this was written. The layout of the earlier netlist, with its six ECO rounds (flow/attn_top/eco.txt to eco_6.txt, and eco_7.txt, which ran at 77ace64 and take no part in the build now), is described in [runs/closure.rst](runs/closure.rst), The earlier layout's status (77ace64).
+Neither level is signed off. This pass mended four RTL faults (the fill port's rate, the batch boundary at dispatch, the AHB slave and the TAP at their reset pins), moved power and IR to the specified peak, and laid both levels out again from the changed RTL in one `make signoff` ([runs/repair_pass.rst](runs/repair_pass.rst)). Figures of this pass come from one `make signoff` on the tree of commit bd4680f (FLOW_CORES = 8, SIGNOFF_CORES = 6), which was stopped in the top's detailed route (22,021 markers after its first router round) so that this pass could land. The layout of the earlier netlist, with its six ECO rounds (flow/attn_top/eco.txt to eco_6.txt, and eco_7.txt, which ran at 77ace64 and take no part in the build now), is described in [runs/closure.rst](runs/closure.rst), The earlier layout's status (77ace64).
 
 * **attn_bank: SIGNOFF FAIL** (`signoff run --record` from `make signoff` on the tree of bd4680f, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt)). 26 checks pass, setup (+12.1 ps), electrical, LVS, DRC, both proofs, crossings, gate simulation, power, coverage and mutants among them. Slack fails on hold at FF by -2.5 ps at four register-file inputs, and IR is open at 1.17% on VDD and 1.19% on VSS against 0.5% at the peak's 86.7 mW. Both rows now stand in [signoff/pending](signoff/pending) with their cause; they were added after the run, and `signoff run --only slack,ir` on the same bank reads both as open.
-* **attn_top: not signed off, and not judged in this pass.** The same `make signoff` took it through placement (setup +1.9 ps with the derated edge views), the tree (bank clock pins within 7 ps of their target) and global route (no overflow, then 5,728 hold buffers and an incremental route that ended with congestion) into detailed route. Global route's repair left 114 setup misses, the worst -267.6 ps into u_bank1/query_data[174], and our session on that database reads -970.9 ps at u_bank1/query_data[197]: one repeater of that broadcast net drives a long estimated wire (1,096.7 ps), and the top's launch registers' clocks arrive later on global-route parasitics than the tree stage balanced them (709.1 ps at that register). Both causes are the earlier layout's known ones (design review rows 23 and 26), and the top needs the tree balanced on routed wires and a layer range for the broadcast nets, or ECO rounds on this netlist, before it can close. Its detailed route, sign-off, flat timing and the other own checks on the new top have not run to an end; the earlier netlist's top, its figures and its ECO rounds are in runs/closure.rst (The earlier layout's status).
+* **attn_top: not signed off, and not judged in this pass.** The same `make signoff` took it through placement (setup +1.9 ps with the derated edge views), the tree (bank clock pins within 7 ps of their target) and global route (no overflow, then 5,728 hold buffers and an incremental route that ended with congestion) into detailed route. Global route's repair left 114 setup misses, the worst -267.6 ps into u_bank1/query_data[174], and our session on that database reads -970.9 ps at u_bank1/query_data[197]: one repeater of that broadcast net drives a long estimated wire (1,096.7 ps), and the top's launch registers' clocks arrive later on global-route parasitics than the tree stage balanced them (709.1 ps at that register). Both causes are the earlier layout's known ones (design review rows 23 and 26), and the top needs the tree balanced on routed wires and a layer range for the broadcast nets, or ECO rounds on this netlist, before it can close. Its detailed route was stopped after one router round, and its sign-off, flat timing and the other own checks have not run; the earlier netlist's top, its figures and its ECO rounds are in runs/closure.rst (The earlier layout's status).
 
 What changed in this pass:
 
