@@ -29,7 +29,7 @@ Open:
 * Release 1.0, the hand-off views of this pass, and a one-piece `make signoff` from an empty folder to the end (about nine hours).
 * Known weaknesses: the bank's power in the peak run is that of bank 0, which takes fill beats in 512 of the 2,064 cycles; the top-level short-trst_n case and the legal batch case pass on the old RTL too (two-state simulation); wrong-length prefix packets can fire the dispatch assertion that at most one prefix waits (a protocol error, whose content the interface leaves undefined); a fill beat taken at the port in the cycle MBIST starts was not examined.
 
-Closed in this pass: the four RTL faults with their tests, power and IR taken at the specified peak, the views' missing derates, and the bank's layout and sign-off run from the changed RTL. CI passed on a clean clone of cdd6e99 in 1,012 s.
+Closed in this pass: the four RTL faults with their tests, power and IR taken at the specified peak, the views' missing derates, and the bank's layout and sign-off run from the changed RTL. CI passed on clean clones of cdd6e99 (1,012 s) and 215d896 (951 s).
 
 RTL freeze was declared at commit 7147050; the repairs of this pass (848be79) changed the RTL after it, by the faults found against the specification.
 
