@@ -106,11 +106,11 @@ proc attn_view_insertion {master} {
   utl::error FLW 966 "No slow view of $master among SLOW_LIB_FILES."
 }
 
-proc attn_relay_chain {block master index source count sx sy bx by core} {
+proc attn_relay_chain {block master prefix source count sx sy bx by core} {
   set upstream $source
   for {set step 0} {$step < $count} {incr step} {
-    set relay [odb::dbInst_create $block $master clkbuf_block_${index}_relay$step]
-    set relay_net [odb::dbNet_create $block clknet_block_${index}_relay$step]
+    set relay [odb::dbInst_create $block $master clkbuf_${prefix}_relay$step]
+    set relay_net [odb::dbNet_create $block clknet_${prefix}_relay$step]
     $relay_net setSigType CLOCK
     [$relay findITerm A] connect $upstream
     [$relay findITerm Y] connect $relay_net
@@ -124,12 +124,12 @@ proc attn_relay_chain {block master index source count sx sy bx by core} {
   return $upstream
 }
 
-proc attn_remove_chain {block index} {
-  for {set step 0} {[set relay [$block findInst clkbuf_block_${index}_relay$step]] ne "NULL"} {incr step} {
+proc attn_remove_chain {block prefix} {
+  for {set step 0} {[set relay [$block findInst clkbuf_${prefix}_relay$step]] ne "NULL"} {incr step} {
     [$relay findITerm A] disconnect
     [$relay findITerm Y] disconnect
     odb::dbInst_destroy $relay
-    odb::dbNet_destroy [$block findNet clknet_block_${index}_relay$step]
+    odb::dbNet_destroy [$block findNet clknet_${prefix}_relay$step]
   }
 }
 
@@ -338,71 +338,6 @@ if {[info exists ::env(CTS_LEAF_SPAN)] && $::env(CTS_LEAF_SPAN) > 0} {
   detailed_placement
 }
 
-# LATE LEAVES
-# The builder's clusters at the spine's ends hang on buffers up to 60 um away, and those leaves' registers arrive
-# 60 to 100 ps after the registers' mean (u_dispatch's query_data and skid registers, which launch the broadcasts
-# to the banks and take the query port: at global route they read 650 to 707 ps against a mean of 588 ps, which
-# cost the nets into banks 1 and 3 that much setup and put 7,520 hold buffers on the skid's port inputs). Each
-# ungated leaf whose registers' mean arrival trails the registers' mean by more than CTS_LATE_LEAF ps is taken
-# off its driver's net and fed from the net above it, one level at a time, and a move stays only if it brings the
-# leaf nearer the mean.
-proc attn_leaf_mean {net} {
-  set values {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set arrival [attn_arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$arrival < 1e8} { lappend values $arrival }
-  }
-  if {![llength $values]} { return "" }
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-if {[info exists ::env(CTS_LATE_LEAF)] && $::env(CTS_LATE_LEAF) > 0} {
-  set ::clock_tree_built 1
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set moved 0
-  foreach port [lsort -unique [lmap leaf [attn_clock_leaves] { lindex $leaf 2 }]] {
-    if {$port eq ""} continue
-    set mean [expr {[dict get [lindex [::clock_arrival::measure $port] 2] slow] * 1e12}]
-    foreach leaf [attn_clock_leaves] {
-      lassign $leaf net driver root
-      if {$root ne $port} continue
-      set before [attn_leaf_mean $net]
-      if {$before eq "" || $before - $mean <= $::env(CTS_LATE_LEAF)} continue
-      set input [$driver findITerm A]
-      set best_error [expr {abs($before - $mean)}]
-      set levels 0
-      while {1} {
-        set feed [$input getNet]
-        set upper [$feed getFirstOutput]
-        if {$upper eq "NULL" || ![string match clkbuf_* [[$upper getInst] getName]]} break
-        set above [[[$upper getInst] findITerm A] getNet]
-        if {$above eq "NULL"} break
-        $input disconnect
-        $input connect $above
-        estimate_parasitics -placement
-        set after [attn_leaf_mean $net]
-        if {abs($after - $mean) >= $best_error} {
-          $input disconnect
-          $input connect $feed
-          break
-        }
-        set best_error [expr {abs($after - $mean)}]
-        incr levels
-        if {$after - $mean <= $::env(CTS_LATE_LEAF)} break
-      }
-      estimate_parasitics -placement
-      if {$levels} {
-        incr moved
-        utl::info FLW 977 [format "Late leaf %s (%s): %.1f ps to %.1f ps against the mean %.1f ps, %d levels up." \
-          [$net getName] $port $before [attn_leaf_mean $net] $mean $levels]
-      }
-    }
-  }
-  utl::info FLW 978 "Late leaves moved: $moved."
-}
-
 if {[llength $::attn_block_clock_pins]} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
@@ -505,12 +440,12 @@ if {[llength $::attn_block_clock_pins]} {
       }
       lassign [$buffer getLocation] bx by
       for {set count 1} {$count <= 5} {incr count} {
-        set chain_end [attn_relay_chain $block $buffer_master $index $net $count $sx $sy $bx $by $core]
+        set chain_end [attn_relay_chain $block $buffer_master block_$index $net $count $sx $sy $bx $by $core]
         [$buffer findITerm A] connect $chain_end
         estimate_parasitics -placement
         set arrival [attn_arrival_ps "$inst_name/$pin_name"]
         [$buffer findITerm A] disconnect
-        attn_remove_chain $block $index
+        attn_remove_chain $block block_$index
         set score [expr {$arrival > $target ? $arrival - $target : 0.25 * ($target - $arrival)}]
         if {$score < $best_error} {
           set best $net
@@ -522,7 +457,7 @@ if {[llength $::attn_block_clock_pins]} {
     }
     lassign $best_source sx sy
     lassign [$buffer getLocation] bx by
-    set best [attn_relay_chain $block $buffer_master $index $best $best_count $sx $sy $bx $by $core]
+    set best [attn_relay_chain $block $buffer_master block_$index $best $best_count $sx $sy $bx $by $core]
     [$buffer findITerm A] connect $best
     estimate_parasitics -placement
     set best_arrival [attn_arrival_ps "$inst_name/$pin_name"]
@@ -615,6 +550,205 @@ if {[info exists ::env(CTS_ALIGN_CLOCKS)] && [llength $::env(CTS_ALIGN_CLOCKS)]}
       $late $reference $step $mean $before $wanted]
   }
   detailed_placement
+}
+
+# LATE LEAVES
+# The builder reaches the registers at the die's west end, u_fill's and u_dispatch's port registers among them,
+# through long level-4 and level-5 nets (a BUFx12 driving 24 loads up to 108 um away), and with clock wires
+# estimated on M5 those leaves came 60 to 85 ps after the registers' mean, as global route read them within
+# 7 ps rms. Port inputs then took 7 to 12 hold buffers each, which crowded the fill port's edge until the
+# detailed router stalled there (735 markers after 24 rounds, all in 9 x 22 um). Moving such a leaf up one level
+# gained about 30 ps and loaded the net above for its neighbours. So, once the blocks are hung and the mean is
+# final: the ungated leaves whose registers trail their clock's mean by more than CTS_LATE_LEAF ps are taken off
+# the builder's nets, and those within CTS_LATE_REACH um of one another form a group with a branch of its own. A
+# BUFx24 at the group's centre drives a BUFx12 for every 10 leaves, each at its leaves' centre, and is fed from a
+# trunk net of the same clock through a chain of BUFx12 relays laid on the line between them. The trunk net is
+# the one that needs the fewest relays by estimate (one relay carries about 22 ps or 40 um), and the chain's length
+# is the one that brings the group's registers nearest the mean. Buffers left without loads are removed.
+proc attn_group_mean {nets} {
+  # The mean arrival at the registers on these leaf nets.
+  set sum 0.0
+  set count 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set arrival [attn_arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$arrival < 1e8} { set sum [expr {$sum + $arrival}]; incr count }
+    }
+  }
+  return [expr {$count ? $sum / $count : 1e9}]
+}
+proc attn_prune {block inst} {
+  # Removes a tree buffer whose output drives nothing, and then its driver if that is left the same way.
+  while {[string match clkbuf_* [$inst getName]]} {
+    set out [attn_output_net $inst]
+    if {$out ne ""} {
+      foreach iterm [$out getITerms] { if {[$iterm isInputSignal]} { return } }
+    }
+    set above [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    if {$out ne ""} {
+      [$inst findITerm Y] disconnect
+      odb::dbNet_destroy $out
+    }
+    utl::info FLW 979 "Tree buffer [$inst getName] left without loads and removed."
+    odb::dbInst_destroy $inst
+    if {$above eq "NULL"} { return }
+    set driver [$above getFirstOutput]
+    if {$driver eq "NULL"} { return }
+    set inst [$driver getInst]
+  }
+}
+if {[info exists ::env(CTS_LATE_LEAF)] && $::env(CTS_LATE_LEAF) > 0} {
+  set reach_dbu [expr {int($::env(CTS_LATE_REACH) * $dbu)}]
+  set relay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set branch_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set group_index 0
+  set leaves_all [attn_clock_leaves]
+  set leaf_names_now [lmap leaf $leaves_all { [lindex $leaf 0] getName }]
+  foreach port [lsort -unique [lmap leaf $leaves_all { lindex $leaf 2 }]] {
+    if {$port eq ""} continue
+    set mean [expr {[dict get [lindex [::clock_arrival::measure $port] 2] slow] * 1e12}]
+    set late {}
+    foreach leaf $leaves_all {
+      lassign $leaf net driver root
+      if {$root ne $port} continue
+      set leaf_value [attn_group_mean [list $net]]
+      if {$leaf_value - $mean <= $::env(CTS_LATE_LEAF)} continue
+      lassign [$driver getLocation] x y
+      lappend late [list $net $driver $x $y $leaf_value]
+    }
+    # Groups: leaves joined when their buffers stand within the reach of one another.
+    set groups {}
+    foreach entry $late {
+      set joined {}
+      set rest {}
+      foreach group $groups {
+        set near 0
+        foreach member $group {
+          if {abs([lindex $member 2] - [lindex $entry 2]) + abs([lindex $member 3] - [lindex $entry 3]) <= $reach_dbu} { set near 1; break }
+        }
+        if {$near} { lappend joined {*}$group } else { lappend rest $group }
+      }
+      lappend joined $entry
+      set groups [linsert $rest end $joined]
+    }
+    # Trunk nets of this clock that may feed a branch: not a leaf, not a block's chain, with their arrival.
+    set trunk_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getName] in $leaf_names_now} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $port} {
+          set box [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
+          lappend trunk_nets [list [$net getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 0.0]
+        }
+        continue
+      }
+      set name [[$driver getInst] getName]
+      if {![string match clkbuf_* $name] || [string match clkbuf_block_* $name] || [string match clkbuf_late_* $name]} continue
+      if {[attn_clock_root $net] ne $port} continue
+      lassign [[$driver getInst] getLocation] x y
+      lappend trunk_nets [list [$net getName] $x $y [attn_arrival_ps "$name/[[$driver getMTerm] getName]"]]
+    }
+    foreach group $groups {
+      set nets [lmap member $group { lindex $member 0 }]
+      set before [attn_group_mean $nets]
+      set cx [expr {int([tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group])}]
+      set cy [expr {int([tcl::mathop::+ {*}[lmap member $group { lindex $member 3 }]] / [llength $group])}]
+      set prefix late_$group_index
+      set root [odb::dbInst_create $block $branch_master clkbuf_${prefix}_root]
+      set root_net [odb::dbNet_create $block clknet_${prefix}_root]
+      $root_net setSigType CLOCK
+      [$root findITerm Y] connect $root_net
+      $root setLocation [expr {min(max($cx, [$core xMin]), [$core xMax] - [$branch_master getWidth])}] $cy
+      $root setPlacementStatus PLACED
+      # The leaves, in parts of at most 10 along the group's longer side, each part under a BUFx12 of its own.
+      set xs [lmap member $group { lindex $member 2 }]
+      set ys [lmap member $group { lindex $member 3 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+      set sorted [lsort -integer -index $axis $group]
+      set parts [expr {int(ceil([llength $sorted] / 10.0))}]
+      set per_part [expr {int(ceil([llength $sorted] / double($parts)))}]
+      set old_drivers {}
+      for {set part 0} {$part < $parts} {incr part} {
+        set members [lrange $sorted [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]]
+        if {![llength $members]} continue
+        set px [expr {int([tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members])}]
+        set py [expr {int([tcl::mathop::+ {*}[lmap member $members { lindex $member 3 }]] / [llength $members])}]
+        set branch [odb::dbInst_create $block $relay_master clkbuf_${prefix}_part$part]
+        set branch_net [odb::dbNet_create $block clknet_${prefix}_part$part]
+        $branch_net setSigType CLOCK
+        [$branch findITerm A] connect $root_net
+        [$branch findITerm Y] connect $branch_net
+        $branch setLocation [expr {min(max($px, [$core xMin]), [$core xMax] - [$relay_master getWidth])}] $py
+        $branch setPlacementStatus PLACED
+        foreach member $members {
+          set input [[lindex $member 1] findITerm A]
+          set feed [$input getNet]
+          if {$feed ne "NULL"} {
+            set upper [$feed getFirstOutput]
+            if {$upper ne "NULL"} { lappend old_drivers [$upper getInst] }
+          }
+          $input disconnect
+          $input connect $branch_net
+        }
+      }
+      foreach inst [lsort -unique $old_drivers] { attn_prune $block $inst }
+      # The feed: the trunk net that needs the fewest relays by estimate, at least 150 ps ahead of the mean.
+      set best ""
+      set best_cost 1e9
+      foreach candidate $trunk_nets {
+        lassign $candidate name x y arrival
+        if {[$block findNet $name] eq "NULL" || $arrival > $mean - 150} continue
+        set cost [expr {(abs($x - $cx) + abs($y - $cy)) / (40.0 * $dbu) + ($mean - $arrival) / 22.0}]
+        if {$cost < $best_cost} { set best $candidate; set best_cost $cost }
+      }
+      if {$best eq ""} { utl::error FLW 980 "No trunk net of $port arrives 150 ps ahead of its mean for $prefix." }
+      lassign $best name fx fy
+      set feed [$block findNet $name]
+      # The chain's length: from an estimate, then one relay at a time towards the mean.
+      set counts {}
+      set count 0
+      while {1} {
+        set chain_end [attn_relay_chain $block $relay_master $prefix $feed $count $fx $fy $cx $cy $core]
+        [$root findITerm A] connect $chain_end
+        estimate_parasitics -placement
+        set value [attn_group_mean $nets]
+        dict set counts $count $value
+        [$root findITerm A] disconnect
+        attn_remove_chain $block $prefix
+        if {$count == 0} {
+          set next [expr {max(1, int(round(($mean - $value) / 22.0)))}]
+        } elseif {$value < $mean} {
+          set next [expr {$count + 1}]
+        } else {
+          set next [expr {$count - 1}]
+        }
+        if {[dict exists $counts $next] || $next > 40} break
+        set count $next
+      }
+      set best_count 0
+      dict for {count value} $counts {
+        if {abs($value - $mean) < abs([dict get $counts $best_count] - $mean)} { set best_count $count }
+      }
+      set chain_end [attn_relay_chain $block $relay_master $prefix $feed $best_count $fx $fy $cx $cy $core]
+      [$root findITerm A] connect $chain_end
+      estimate_parasitics -placement
+      utl::info FLW 977 [format "Late leaves of %s, group %d: %d leaves at (%.1f, %.1f) um, %.1f ps to %.1f ps against the mean %.1f ps; fed from %s through %d relays." \
+        $port $group_index [llength $group] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $before \
+        [attn_group_mean $nets] $mean [$feed getName] $best_count]
+      incr group_index
+    }
+  }
+  utl::info FLW 978 "Late leaf groups: $group_index."
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # TRUNK RULE

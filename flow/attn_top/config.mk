@@ -87,8 +87,10 @@ export CTS_BLOCKS      = attn_bank
 export CTS_TRUNK_STEP  = 30
 # Leaf nets whose loads span more than this (um, half perimeter) are split.
 export CTS_LEAF_SPAN   = 40
-# Ungated leaves whose registers trail the registers' mean by more than this (ps) are fed from higher up the tree.
+# Ungated leaves whose registers trail their clock's mean by more than this (ps) get a branch of their own, one
+# for each group of such leaves within CTS_LATE_REACH (um) of one another.
 export CTS_LATE_LEAF   = 25
+export CTS_LATE_REACH  = 60
 # hclk's registers are brought to clk's mean, since shift times the two together (see cts_post.tcl).
 export CTS_ALIGN_CLOCKS = hclk:clk
 # The trunk goes without the double-spacing rule (see cts_post.tcl).
