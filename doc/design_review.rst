@@ -125,7 +125,7 @@ The plan was reviewed against the specification before design work started. Each
    * - 23
      - The top's tree stage estimates clock wires as straight M5 and balanced the five clock-gated skid trees (1,341 registers) against the register tree (4,472) within 13 ps. Routed, the register tree's long nets go round the prefix SRAMs in the spine, where M4 is blocked (clknet_trunk_4: 50 um between its pins, 173 um routed), and it arrived 91 ps after the gated trees at SS (89 ps at TT, 86 ps at FF). The gated registers pulled the mean of all clk registers 21 ps below the port registers, which are all ungated, and 199 port registers were more than 50 ps from it; the lockup latches, which open on the falling edge (about 60 ps behind the rising edge at SS), were the latest. The same blindness left an hclk leaf buffer 75 um from its loads and a tck leaf split across an SRAM (176 ps and 142 ps of clock-pin slew at TT).
      - high
-     - On the top that make builds, ECO round 1 puts four BUFx12 ahead of the gated branch's root and taps the late lockup latches and one late port register from earlier nets, and moves the hclk leaf buffer to its loads; round 3 taps the last group of latches and the tck register. Open at the tree stage: balance the branches on global-route parasitics, which see the detours, and split or move a leaf by its driver's distance as well as its loads' span. The lists are tied to this tree (row 22). The tree stage now feeds each ungated leaf that trails its clock's mean by more than 25 ps from the net above its driver (flow/cts_post.tcl, LATE LEAVES); it runs before the banks are hung and judges with the platform's clock wire estimate, and on the global-route parasitics of the second layout pass 437 registers of u_dispatch and u_fill were still over 50 ps after the mean (runs/repair_pass.rst, The second layout pass). With clock wires estimated on M5, the tree stage's database gives each register's lateness within 6.9 ps rms of global route's (33.1 ps with the platform's estimate), but the same step run last in the stage on that estimate (a probe) left 483 registers late at global route: moving a leaf up the builder's tree gains about 30 ps and loads the net above. Open: build the clusters at the spine's ends nearer their registers, or split them by their driver's distance.
+     - On the top that make builds, ECO round 1 puts four BUFx12 ahead of the gated branch's root and taps the late lockup latches and one late port register from earlier nets, and moves the hclk leaf buffer to its loads; round 3 taps the last group of latches and the tck register. Open at the tree stage: balance the branches on global-route parasitics, which see the detours, and split or move a leaf by its driver's distance as well as its loads' span. The lists are tied to this tree (row 22). The tree stage now feeds each ungated leaf that trails its clock's mean by more than 25 ps from the net above its driver (flow/cts_post.tcl, LATE LEAVES); it runs before the banks are hung and judges with the platform's clock wire estimate, and on the global-route parasitics of the second layout pass 437 registers of u_dispatch and u_fill were still over 50 ps after the mean (runs/repair_pass.rst, The second layout pass). With clock wires estimated on M5, the tree stage's database gives each register's lateness within 6.9 ps rms of global route's (33.1 ps with the platform's estimate), but the same step run last in the stage on that estimate (a probe) left 483 registers late at global route: moving a leaf up the builder's tree gains about 30 ps and loads the net above. The step now runs after the blocks are hung and gives each group of late leaves a branch of its own (a BUFx24 at the group's centre, a BUFx12 per 10 leaves, a relay chain from a trunk net, its length measured against the mean with clock wires on M5): on the tree database of the third layout pass no register was more than 30 ps after the mean, but global route of that tree spread them from -60 to +110 ps, 33.2 ps rms from the estimate, because its overflow rounds sent the level-5 nets in the spine's middle round the SRAMs (331 um of guides for 84 um). Open: route the clock nets before the signal nets and keep their guides, or keep spine capacity for them, so that global route keeps the balanced tree.
      - Our clock probe on each round's extraction (port registers against the mean at SS, TT and FF; clock-pin slew at TT) and sign-off's clocks row (runs/closure.rst, The make-built top, second pass)
    * - 24
      - The top's spine holds clusters of u_ahb, u_regs and u_merge cells that placement packs into every site of their rows (60 cells in 3 x 4.2 um at (183.5 to 186.5, 169.8 to 174.0) um), and each ECO round's hold buffers and resized cells are legalized into the gaps round them. The make-built top's third ECO round then stalls in detailed route at that spot: six markers for over 35 router rounds on its first run, and with one site of padding round each of its cells one M2 short (u_merge/net13238 against net11160) that single-threaded router rounds of over 17 minutes did not clear.

@@ -103,3 +103,49 @@ Bank sign-off of this pass (``signoff run --record`` from ``make signoff``, runs
 With those rows, ``signoff run signoff/attn_bank.toml --only slack,routing,ir -j 3`` on the same bank (into its own folder) read: PASS slack, 54 of 54 items; OPEN routing, 5 of 6; OPEN ir, 0 of 2 (SIGNOFF PARTIAL).
 
 Pictures: runs/attn_bank_route.png (the bank after its ECO) and runs/attn_top_place.png (the top's placement) are of this run; runs/attn_bank_place.png is unchanged from the first (the bank was not placed again), and runs/attn_top_route.png is still the earlier netlist's top after its sixth ECO round.
+
+The third layout pass (13169e8)
+-------------------------------
+
+The second pass's top did not converge in detailed route: its markers after 15, 20 and 25 router rounds all lay in one box of 9 x 22 um at the west edge (x 1.4 to 10.0 um, y 169.9 to 192.5 um; 735 after round 24, 4,884 after round 25), beside the fill port's 394 pins in y 150 to 210 um. In 14 x 34 um there its global-route database held 3,628 cells at 67% of the area, 2,890 of them BUFx2 hold buffers: each fill_tdata and query_tdata bit ran through 7 to 12 buffers to its skid register (fill_tdata[120] 11, query_tdata[200] 12). Those registers were the late ones of design review row 23. Our sessions on the second pass's tree and global-route databases (slow corner, clock wires estimated on M5 on the first) gave the tree above each late leaf: the leaf buffers stood at their registers' centre (within 1 um), and the lateness came from the builder's level-4 and level-5 nets at the west end, for example clkbuf_4_0_0_clk_regs (a BUFx12 at x 78 um driving 24 loads up to 108 um away, 65 ps in its stage) and clkbuf_5_1__f_clk_regs (88 ps), so that leaves 20 um apart differed by up to 135 ps. The old late-leaf step had moved 30 leaves onto such nets one by one and judged each move alone, so every move slowed the leaves moved before it.
+
+Fix in 13169e8 (flow/cts_post.tcl, LATE LEAVES, now run after the blocks are hung and hclk aligned, so that the mean is the final one; CTS_LATE_LEAF = 25 ps, CTS_LATE_REACH = 60 um): the ungated leaves more than 25 ps behind their clock's mean are taken off the builder's nets and grouped by distance; each group gets a BUFx24 at its centre, a BUFx12 for every 10 leaves, and a chain of BUFx12 relays from the trunk net that needs the fewest relays by estimate, whose length is measured against the mean with clock wires on M5. Tree buffers left without loads are removed. Tried first on the second pass's tree database (our session, 83 s), it took the registers more than 30 ps after the mean from 696 to 2.
+
+What the flow's run gave (``make signoff`` on the tree of 13169e8, FLOW_CORES = 8, SIGNOFF_CORES = 6; the bank's stages were kept by their content stamps, and the top restarted at its tree stage):
+
+=============================================== ========================== ==========================
+Figure                                          Second pass (b3cff91)      This pass (13169e8)
+=============================================== ========================== ==========================
+Late-leaf step                                  30 leaves moved up         2 groups: 19 leaves at
+                                                                           (16.2, 182.4) um, 582.2 to
+                                                                           546.9 ps; 4 at (188.3,
+                                                                           206.1) um, 585.3 to 554.2 ps
+Registers over 30 ps after the mean (tree       696 (max +83.2 ps)         0 (max +29.2 ps)
+database, clock wires on M5, our session)
+Skid port registers against the mean (same)     +41.1 ps (-44.9 to +83.2)  +8.3 ps (-12.2 to +28.4)
+Hold buffers at the tree stage                  10,588                     5,811 (1,642 endpoints)
+Buffers per port input bit at the tree stage    not counted                5 to 9
+Cells in the 14 x 34 um box at the tree stage   not counted                2,111 (44%)
+Global route                                    no overflow, 30 rounds     no overflow, 30 rounds
+Setup at global route before repair             -569.2 ps, 52 endpoints    -549.2 ps, 157 endpoints
+                                                                           (u_bank1/query_data[205])
+Setup at global route after repair              -353.9 ps                  -362.9 ps, 8 endpoints
+                                                                           (u_bank1/query_data[205])
+Hold at global route before repair             488 endpoints, 486         1,400 endpoints, -100.6 ps
+                                                buffers                    (u_merge/m_s_q[12]/SI), TNS
+                                                                           -41.8 ns; repair to -0.7 ps
+Whole global-route stage                        39 min                     110 min (the hold repair
+                                                                           most of it)
+Buffers per port input bit after global route   7 to 12                    8 to 12
+Cells in the 14 x 34 um box after global route  3,628 (67%)                3,049 (58%)
+Registers over 30 ps after the mean (global     735 (mean 572.7 ps)        1,420 (mean 593.5 ps);
+route, our session)                                                        1,715 over 30 ps before it
+=============================================== ========================== ==========================
+
+On the tree database the step did what it was built for: no register more than 30 ps after the mean with clock wires on M5, and the skid's port registers within -12.2 to +28.4 ps of it. Global route did not keep that tree. Our sessions on this run's tree and global-route databases (slow corner, the same registers) read each register's lateness 33.2 ps rms apart, against 6.9 ps on the second pass's tree, and the registers now spread from -60 to +110 ps about a mean 47 ps later. The stages that grew are the builder's level-5 nets in the spine's middle, where M4 is blocked by the prefix SRAMs: clknet_5_27__leaf_clk_regs (84 um across its pins, 331 um of guides) and clknet_5_6__leaf_clk_regs (87 um, 263 um of guides) each took 70 to 91 ps more to their leaf buffers at global route than on the estimate, and clknet_1_0_0_clk_regs 54 ps more. Global route's overflow rounds send clock nets round the congested spine as they do signal nets, so a tree balanced on any wire estimate comes apart there; the skid's port registers read +26.7 ps on average at global route (up to +70.1 ps), and global route's hold repair put 4 to 5 buffers back on each port input. The next fix is for the clock's routes, not the tree's shape: route the clock nets before the signal nets and keep their guides, or keep capacity for them in the spine (design review row 23).
+
+The setup misses at global route are the broadcasts into banks 1 and 3 again (design review row 26): after repair, -366.6 ps at u_bank1/query_data[205] and -365.1 ps at u_bank3/query_data[205], then -105.5 ps at u_bank1/query_data[24] and 18 more endpoints within -101 ps (our session, func SDC, global-route parasitics, 23 endpoints in all with two SI pins among them, TNS -1,296.4 ps).
+
+The port registers' hold buffers cannot all go, even with a perfect tree: the input delay counts from the register nearest the mean (at_mean_arrival), and the hold check takes that register's clock early and the capture register's late, 5% each way over a tree of about 340 ps at FF with no common path credited (query_tdata[10]'s path on the tree database: reference register at 325.3 ps early, capture register late, 8 ps of uncertainty and 5.6 ps of hold time; our session).
+
+Bank sign-off of this pass (``signoff run --record`` from ``make signoff`` on the tree of 13169e8, runs/signoff_attn_bank.txt): the bank's stages were kept by their content stamps, so this is the bank of b3cff91 judged with the pending rows added at a2ebd59. SIGNOFF OPEN, 26 checks pass, slack among them (setup +5.7 ps at SS, hold +3.7 ps at FF); routing (the one M4 marker at g_macro[2]'s pin edge) and IR (1.1916% on VDD, 1.218% on VSS at 86.675 mW) are open by their rows.

@@ -12,7 +12,7 @@ Status
 
 Neither level is signed off. This pass mended four RTL faults (the fill port's rate, the batch boundary at dispatch, the AHB slave and the TAP at their reset pins), moved power and IR to the specified peak, and laid both levels out again from the changed RTL ([runs/repair_pass.rst](runs/repair_pass.rst)). A first `make signoff` on the tree of bd4680f signed off the bank and took the top into detailed route, where it was stopped; its top missed setup into banks 1 and 3 at global route by two causes, read on its databases. A second `make signoff` on the tree of commit b3cff91 (FLOW_CORES = 8, SIGNOFF_CORES = 6) put a fix for each into the flow and buffered the bank's last hold misses; the bank figures below come from it, and its top was still in detailed route when this pass landed (runs/repair_pass.rst, The second layout pass). The layout of the earlier netlist, with its six ECO rounds (flow/attn_top/eco.txt to eco_6.txt, and eco_7.txt, which ran at 77ace64 and take no part in the build now), is described in [runs/closure.rst](runs/closure.rst), The earlier layout's status (77ace64).
 
-* **attn_bank: SIGNOFF FAIL** (`signoff run --record` from `make signoff` on the tree of b3cff91, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt)). 25 checks pass, electrical, LVS, DRC, both proofs, crossings, gate simulation, power, coverage and mutants among them. Slack met in every mode and corner (setup +5.7 ps at SS, hold +3.7 ps at FF); the run fails it only because signoff/pending still held its row from the first pass, which is now removed. Routing fails on one M4 spacing marker between a net and a register file's obstruction (u_pv/u_acc/net6980 at (77.45, 116.32) um), left by the ECO's full reroute after its 24 new hold lines; IR is open at 1.19% on VDD and 1.22% on VSS against 0.5% at the peak's 86.7 mW. Both stand in [signoff/pending](signoff/pending) with their cause, added after the run; `signoff run --only slack,routing,ir` on the same bank then reads slack PASS and routing and IR OPEN.
+* **attn_bank: SIGNOFF OPEN** (`signoff run --record` from `make signoff` on the tree of 13169e8, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt); the bank is the one built on the tree of b3cff91, whose stages the content stamps kept). 26 checks pass, slack (setup +5.7 ps at SS, hold +3.7 ps at FF, every mode), electrical, LVS, DRC, both proofs, crossings, gate simulation, power, coverage and mutants among them. Two rows stay open in [signoff/pending](signoff/pending) with their cause: routing, one M4 spacing marker between a net and a register file's obstruction (u_pv/u_acc/net6980 at (77.45, 116.32) um), left by the ECO's full reroute; and IR, 1.19% on VDD and 1.22% on VSS against 0.5% at the peak's 86.7 mW, which misses the target.
 * **attn_top: not signed off, and not judged in this pass.** The second run rebuilt it from synthesis: the tree's new step fed 30 late leaves from higher up, global route kept the worst 3% of nets short, and the global-route stage took 39 minutes with 486 hold buffers (85 minutes and 5,728 before). Setup into the banks at global route went from -267.6 ps to -104.5 ps (u_bank1/query_data[197], our session), but the stage's repair ends at -353.9 ps on a shift path that the flow's SDC times at the func clock, and 437 registers (u_dispatch's query_data and skid, u_fill's skid and fill_data) still arrive over 50 ps after the registers' mean on global-route parasitics, because the new step ran before the banks were hung and judged the tree with the platform's clock wire estimate; with clock wires estimated on M5 the tree stage's database matches global route's register lateness to 6.9 ps rms (33.1 ps with the platform's), but a probe of the step run last on that estimate left 483 registers late at global route, so the builder's clusters at the spine's ends are the cause still to mend (design review row 23). Its detailed route had reached 832 markers after 16 router rounds when this pass landed; its sign-off, flat timing and the other own checks have not run. The earlier netlist's top, its figures and its ECO rounds are in runs/closure.rst (The earlier layout's status).
 
 What changed in this pass:
@@ -39,18 +39,18 @@ Timing figures rest on the SRAMs' typical-only views and, at the top, on the ban
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.0 GHz at SS with OCV | setup +5.7 ps at SS, hold +3.7 ps at FF, met in every mode (the run reads slack FAIL only on its stale pending row, now removed) | bank sign-off on the tree of b3cff91 |
+| Clock, bank | 1.0 GHz at SS with OCV | setup +5.7 ps at SS, hold +3.7 ps at FF, met in every mode | bank sign-off on the tree of 13169e8 |
 | Clock, top | 1.0 GHz at SS with OCV | not judged; global route: setup -353.9 ps after repair (a shift path timed at the func clock by the flow's SDC), -104.5 ps into u_bank1/query_data[197] (our session), hold repaired with 486 buffers | flow log and our session, tree of b3cff91 |
 | Flat timing | no miss across the hierarchy | not run on this layout | |
 | Lanes | 4 to 8 | 4 (the bench also passes at LANES = 8, outside sign-off) | bench, `FIGURE lanes`; runs/power_window.rst |
-| Throughput at S = 128 | within 5% of 64/LANES cycles per pair | 16.125 cycles per pair (1.008 of ideal) | bench `+test=workload`, bank sign-off on the tree of b3cff91 |
+| Throughput at S = 128 | within 5% of 64/LANES cycles per pair | 16.125 cycles per pair (1.008 of ideal) | bench `+test=workload`, bank sign-off on the tree of 13169e8 |
 | KV fill rate | one 256-bit beat a cycle (one HBM3E pseudo-channel) | 512 suffix beats in 516 cycles into an idle bank, every bank, at LANES = 4 and 8; prefix fills at one beat a cycle | bench `+test=batch` |
 | Mixed suffixes | recorded | 17.609 cycles per pair | bench `+test=mixed` |
-| MBIST | under 20,000 cycles | 5,126 cycles, pass (RTL bench and gate simulation) | bench, gatesim, bank sign-off on the tree of b3cff91 |
-| Bank cells | limit 52,000 | 45,841 synthesized | bank sign-off on the tree of b3cff91 |
+| MBIST | under 20,000 cycles | 5,126 cycles, pass (RTL bench and gate simulation) | bench, gatesim, bank sign-off on the tree of 13169e8 |
+| Bank cells | limit 52,000 | 45,841 synthesized | bank sign-off on the tree of 13169e8 |
 | Top cells | limit 34,000 | 35,875 placed (with placement's buffers), 50,601 after global route with its hold buffers; the synthesized count not read by sign-off in this pass | place_report, global-route log, tree of bd4680f |
 | SLVT share | at most 28% per level | top 16.7% placed; the bank not measured on this layout | place_report, tree of bd4680f |
-| IR drop | 1.9% top, 0.5% bank, at 1.25 times the peak | bank 1.19% VDD and 1.22% VSS at 86.7 mW, the specified peak (missed; open in signoff/pending); top not judged | bank sign-off on the tree of b3cff91 |
+| IR drop | 1.9% top, 0.5% bank, at 1.25 times the peak | bank 1.19% VDD and 1.22% VSS at 86.7 mW, the specified peak (missed; open in signoff/pending); top not judged | bank sign-off on the tree of 13169e8 |
 | Power at the peak | recorded | bank 86.7 mW; top not judged | `+test=peak`, sign-off's power |
 | Scan | 32 chains within 5% of the mean | 32 chains, each 180 to 182 top flops and a bank chain of 881 to 882 (within 1% of the mean); shift not simulated on this layout | the flows' scan stitch, tree of bd4680f |
 | Mutants | 26 of 30 and 14 of 20 caught | top 28 and 16, bank 26 and 16 | `signoff --only mutants,coverage` on the tree of e361f3c (top); bank sign-off on the tree of bd4680f |
