@@ -751,6 +751,16 @@ if {[info exists ::env(CTS_LATE_LEAF)] && $::env(CTS_LATE_LEAF) > 0} {
   estimate_parasitics -placement
 }
 
+# LOCKUP LATCHES (flow/cts_latches.tcl): each lockup latch on the tree net whose falling edge comes nearest the
+# registers' mean at both corners, once the mean is final.
+if {[info exists ::env(CTS_LATCH_REACH)] && $::env(CTS_LATCH_REACH) > 0} {
+  source $::env(FLOW_DIR)/cts_latches.tcl
+  if {[catch {attn_hang_latches $::env(CTS_LATCH_REACH)} message]} {
+    utl::warn FLW 874 "LOCKUP LATCHES stopped, the latches left where it stopped: $message"
+  }
+  detailed_placement
+}
+
 # TRUNK RULE
 # The trunk (every clock net above the leaves) is routed at twice the spacing, which halves its coupling. Every
 # routing layer of the kit allows rectangles only, so a wider wire could not turn, and the width stays default.

@@ -442,6 +442,48 @@ utl::info FLW 982 "ECO: $rerouted nets routed again."
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname $::env(OUT_ODB)]_drc.rpt \
   -drc_report_iter_step 8
+
+# MARKERS LEFT BY THE REROUTE
+# The whole reroute of the bank's ECO held one M4 spacing marker at a register file's pin edge through its last
+# router rounds. The nets that the router's report names at each marker lose their wires and are routed alone
+# again, with the rest of the routes in place, up to three times with another seed each time. An unreadable
+# report stops the round; markers still left after the third try stay in the report that sign-off reads.
+proc eco_marker_nets {report} {
+  set block [ord::get_db_block]
+  if {![file readable $report]} { utl::error FLW 892 "ECO: no router report $report." }
+  set names [dict create]
+  set markers 0
+  set fh [open $report]
+  while {[gets $fh line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set names $name $net }
+    }
+  }
+  close $fh
+  return [list $markers $names]
+}
+set report [file rootname $::env(OUT_ODB)]_drc.rpt
+for {set try 1} {$try <= 3 && [detailed_route_num_drvs] > 0} {incr try} {
+  lassign [eco_marker_nets $report] markers nets
+  if {$markers == 0 || [dict size $nets] == 0} {
+    utl::error FLW 891 "ECO: the router's report lists $markers markers and [dict size $nets] nets, against\
+      [detailed_route_num_drvs] markers counted."
+  }
+  utl::info FLW 890 "ECO: [detailed_route_num_drvs] markers left; try $try routes [dict size $nets] nets again:\
+    [join [lrange [dict keys $nets] 0 9] {, }]"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  if {[catch {detailed_route -droute_end_iter 64 -verbose 1 -or_seed [expr {41 + $try}] -output_drc $report} err]} {
+    utl::warn FLW 888 "ECO: the router stopped on try $try: $err"
+    break
+  }
+}
+utl::info FLW 889 "ECO: [detailed_route_num_drvs] markers after the route."
 filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 981 "ECO: [llength $added] cells added, resized or moved: [lrange $added 0 19][expr {[llength $added] > 20 ? " and more" : ""}]"

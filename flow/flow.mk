@@ -42,13 +42,15 @@ STAMP_KEY := cores=$(FLOW_CORES) dont_use=$(FLOW_DONT_USE) orfs=$(FLOW_HOME) \
   openroad=$(shell openroad -version 2>/dev/null) orfs_commit=$(shell git -C $(FLOW_HOME) rev-parse HEAD 2>/dev/null)
 # What the top's ORFS stages read besides their input database: its configuration, its own scripts, the hook
 # scripts, the constraints and the bank's views.
-FLOW_HOOKS = $(addprefix $(ATTN_ROOT)/flow/,cts_pre.tcl cts_post.tcl post_global_place.tcl supply_connect.tcl \
+FLOW_HOOKS = $(addprefix $(ATTN_ROOT)/flow/,cts_pre.tcl cts_post.tcl cts_latches.tcl post_global_place.tcl supply_connect.tcl \
   scan_swap.tcl scan_stitch.tcl scan_map.tcl macro_align.tcl synth_memories.tcl)
 TOP_STAGE_FILES = $(ATTN_ROOT)/flow/attn_top/config.mk $(sort $(wildcard $(ATTN_ROOT)/flow/attn_top/*.tcl)) \
   $(FLOW_HOOKS) $(sort $(wildcard $(ATTN_ROOT)/constraints/*.sdc)) \
   $(addprefix $(BANK_VIEWS)/,attn_bank.lef attn_bank_slow.lib attn_bank_typical.lib attn_bank_fast.lib) \
   $(addprefix $(FLOW_BUILD)/attn_bank/abstract_edge/,attn_bank_slow.lib attn_bank_fast.lib)
 ECO_FILES = $(ATTN_ROOT)/flow/eco.tcl $(sort $(wildcard $(ATTN_ROOT)/constraints/*.sdc))
+# The bank's ECO reads the bank's constraints alone, so that an edit of the top's leaves the bank in place.
+BANK_ECO_FILES = $(ATTN_ROOT)/flow/eco.tcl $(sort $(wildcard $(ATTN_ROOT)/constraints/attn_bank_*.sdc))
 # $(call staged,name,output,inputs,command): the command in single quotes, run by sh -c
 staged = $(STAMP) make $(STAMPS)/$(1) $(2) "$(STAMP_KEY)" $(3) -- sh -c $(4)
 
@@ -87,7 +89,7 @@ flow-bank-final: flow-bank-route
 flow-bank-eco: flow-bank-final
 	mkdir -p $(BANK_ECO)
 	$(call staged,bank_eco,$(BANK_ECO)/6_final.gds,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.sdc \
-	  $(ATTN_ROOT)/flow/attn_bank/eco.txt $(ECO_FILES) $(ATTN_ROOT)/flow/attn_bank/config.mk,'\
+	  $(ATTN_ROOT)/flow/attn_bank/eco.txt $(BANK_ECO_FILES) $(ATTN_ROOT)/flow/attn_bank/config.mk,'\
 	  $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(BANK_VARS) ODB=$(BANK_RESULTS)/6_final.odb \
 	    ECO_FIXES=flow/attn_bank/eco.txt OUT_ODB=$(BANK_ECO)/6_1_fill.odb,eco.tcl) \
 	  && cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO)/6_1_fill.sdc \
@@ -135,13 +137,24 @@ flow-top-place: flow-bank-abstract flow-bank-edge-views flow-top-synth
 	$(call openroad,VARS=$(TOP_VARS) ODB=$(TOP_PLACED) SDC=constraints/attn_top_func.sdc,report_place.tcl) \
 	  | tee $(FLOW_BUILD)/attn_top/place_report.txt
 
+# The tree (4_cts_tree.odb) is followed by the clock nets routed alone (flow/clock_route.tcl), whose database is
+# the one that global route reads (4_cts.odb), so that global route keeps them.
 flow-top-cts: flow-top-place flow-bank-abstract
-	$(call staged,top_cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
-	  $(TOP_STAGE_FILES),'$(ORFS_TOP) do-cts')
+	$(call staged,top_cts,$(TOP_RESULTS)/4_cts_tree.odb,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+	  $(TOP_STAGE_FILES),'$(ORFS_TOP) do-cts && cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts_tree.odb')
+	$(call staged,top_clock_route,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/4_cts_tree.odb \
+	  $(ATTN_ROOT)/flow/clock_route.tcl $(ATTN_ROOT)/flow/attn_top/route_layers.tcl $(ATTN_ROOT)/flow/attn_top/config.mk,'\
+	  $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/4_cts_tree.odb \
+	    OUT=$(TOP_RESULTS)/4_cts.odb,clock_route.tcl)')
 
+# Between global and detailed route, hold is repaired once more with the shift constraints
+# (flow/attn_top/grt_shift_hold.tcl).
 flow-top-route: flow-top-cts
 	$(call staged,top_route,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/4_cts.odb $(TOP_STAGE_FILES),\
-	  '$(ORFS_TOP) do-route')
+	  '$(ORFS_TOP) do-5_1_grt \
+	  && $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/5_1_grt.odb \
+	    OUT=$(TOP_RESULTS)/5_1_grt.odb,attn_top/grt_shift_hold.tcl) \
+	  && $(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc')
 
 flow-top-final: flow-top-route
 	$(call staged,top_final,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS)/5_route.odb $(TOP_STAGE_FILES),\
@@ -152,9 +165,10 @@ flow-top-final: flow-top-route
 # (flow/attn_top/) edits the last round's database, timed with its SDC (constraints/) on the flow's extraction in
 # the first round and on a fresh one after. A round with no edit listed is skipped; with none at all the variant
 # is a copy of the routed top.
-# The lists eco.txt to eco_7.txt were rounds on the layout of an earlier netlist and name its cells; they ran at
-# commit 77ace64 and take no part in this build. eco_8.txt is the first round on the layout of this commit's flow.
-TOP_ECO_ROUNDS = eco_8.txt:attn_top_flow.sdc
+# The lists eco.txt to eco_9.txt name the cells of earlier layouts and take no part in this build: eco.txt to
+# eco_7.txt ran at commit 77ace64 on the layout of an earlier netlist, eco_8.txt at commit 75628e8 on the third
+# layout pass of this netlist, and eco_9.txt, written at commit 3a84cdb for that layout, never ran in the build.
+TOP_ECO_ROUNDS =
 top_eco = $(call openroad,NUM_CORES=$(FLOW_CORES) ECO_ROUTE_TCL=flow/attn_top/route_layers.tcl \
   ECO_PLACE_ARGS="-max_displacement {3200 640}" $(1),eco.tcl)
 flow-top-eco: flow-top-final flow-bank-edge-views

@@ -91,6 +91,13 @@ export CTS_LEAF_SPAN   = 40
 # for each group of such leaves within CTS_LATE_REACH (um) of one another.
 export CTS_LATE_LEAF   = 25
 export CTS_LATE_REACH  = 60
+# Each lockup latch goes on the tree net within this reach (um) whose falling edge comes nearest the mean
+# (cts_latches.tcl).
+export CTS_LATCH_REACH = 40
+# The clock nets are routed first, alone, after the tree (flow/clock_route.tcl), and with them the query broadcasts
+# from u_dispatch into the banks, each of their nets over 40 um (half perimeter).
+export CLOCK_ROUTE_FIRST_FROM = u_dispatch/query_data*
+export CLOCK_ROUTE_FIRST_SPAN = 40
 # hclk's registers are brought to clk's mean, since shift times the two together (see cts_post.tcl).
 export CTS_ALIGN_CLOCKS = hclk:clk
 # The trunk goes without the double-spacing rule (see cts_post.tcl).
@@ -106,6 +113,8 @@ export SETUP_SLACK_MARGIN = 5
 # ROUTING AND REPORTS
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_top/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_top/global_route_post.tcl
+# The clock nets were routed first and keep their guides; their wires go before the detailed route (see the file).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/attn_top/detail_route_pre.tcl
 # Global route may end congested; the detailed router then takes the rest. The nets of the worst 3% of slack
 # keep their short routes in the overflow rounds: without that the router sent the broadcasts into banks 1 and 3
 # round the congested spine (117 um apart, 380 um of guides over M2 to M7, 462 ps in one stage), and repair after
