@@ -114,7 +114,7 @@ foreach net [$block getNets] {
   if {$listed && ([$net getWire] eq "NULL" || ![llength [$net getGuides]])} { lappend unrouted [$net getName] }
   if {!$listed && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} { incr others }
 }
-if {[llength $unrouted]} { utl::error FLW 884 "Clock nets without wires or guides: [lrange $unrouted 0 9]" }
-if {$others} { utl::error FLW 884 "$others nets other than the clock nets have wires." }
-utl::info FLW 883 "Clock nets routed: [llength $names], [detailed_route_num_drvs] markers left for the full route."
+if {[llength $unrouted]} { utl::error FLW 871 "Clock nets without wires or guides: [lrange $unrouted 0 9]" }
+if {$others} { utl::error FLW 871 "$others nets other than the clock nets have wires." }
+utl::info FLW 870 "Clock nets routed: [llength $names], [detailed_route_num_drvs] markers left for the full route."
 write_db $::env(OUT)

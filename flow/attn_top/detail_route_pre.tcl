@@ -7,8 +7,8 @@ set removed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] eq "NULL"} continue
   if {[$net getSigType] ne "CLOCK" && [odb::dbBoolProperty_find $net attn_routed_first] eq "NULL"} continue
-  if {![llength [$net getGuides]]} { utl::error FLW 882 "Net [$net getName] has wires but no guides." }
+  if {![llength [$net getGuides]]} { utl::error FLW 869 "Net [$net getName] has wires but no guides." }
   odb::dbWire_destroy [$net getWire]
   incr removed
 }
-utl::info FLW 881 "Wires of $removed nets routed first removed before detailed route."
+utl::info FLW 868 "Wires of $removed nets routed first removed before detailed route."
