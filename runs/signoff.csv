@@ -15,11 +15,11 @@ attn_bank,excepted_endpoints,0
 attn_bank,exceptions,2
 attn_bank,hold_slack_ns,0.003719
 attn_bank,period_ns,1
-attn_bank,power_mw,86.6749
-attn_bank,setup_slack_ns,0.005702
+attn_bank,power_mw,86.675
+attn_bank,setup_slack_ns,0.005768
 attn_bank,synth_cells,45841
 attn_bank,timed_endpoints,47097
-attn_bank,wire_length_um,354408
+attn_bank,wire_length_um,354412
 attn_top,bench_cycles_per_pair,16.125
 attn_top,bench_lanes,4
 attn_top,bench_latency_cycles_per_pair,16.5856
