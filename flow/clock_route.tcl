@@ -26,8 +26,7 @@ utl::info FLW 885 "Clock nets routed first: [llength $names]."
 # BROADCASTS
 # With CLOCK_ROUTE_FIRST_FROM (instance name patterns), the nets from those registers' outputs through buffers and
 # inverters to bank pins are routed first as well, longer than CLOCK_ROUTE_FIRST_SPAN um (half perimeter): the
-# broadcasts from u_dispatch into the banks, which global route otherwise sends round the spine (design review
-# row 26). Each gets the property attn_routed_first, so that the detailed route stage treats it as it treats the
+# broadcasts into the banks, which global route otherwise sends round the spine (design review row 26). Each gets the property attn_routed_first, so that the detailed route stage treats it as it treats the
 # clock nets.
 set data_names {}
 if {[info exists ::env(CLOCK_ROUTE_FIRST_FROM)] && $::env(CLOCK_ROUTE_FIRST_FROM) ne ""} {
@@ -61,7 +60,7 @@ if {[info exists ::env(CLOCK_ROUTE_FIRST_FROM)] && $::env(CLOCK_ROUTE_FIRST_FROM
     }
     set frontier $next
   }
-  # A net counts when a bank pin lies downstream of it.
+  # A net counts when a bank pin lies downstream of it through buffers and inverters.
   set changed 1
   while {$changed} {
     set changed 0
@@ -69,6 +68,7 @@ if {[info exists ::env(CLOCK_ROUTE_FIRST_FROM)] && $::env(CLOCK_ROUTE_FIRST_FROM
       if {[dict exists $reach $name]} continue
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
+        if {![regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} continue
         foreach out [[$load getInst] getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [dict exists $reach [[$out getNet] getName]]} {
             dict set reach $name 1

@@ -279,12 +279,14 @@ if {[info exists ::env(CTS_TRUNK_STEP)] && $::env(CTS_TRUNK_STEP) > 0} {
 # the routed leaves of such nets reached 98 ps of slew against 60 ps at the clock pins. A buffer-driven leaf net
 # whose loads span more than CTS_LEAF_SPAN (um, half perimeter) is cut along its longer side into parts of equal
 # load count, each with a BUFx12 of its own at the part's centre, fed from the net above the leaf buffer, so that
-# every register keeps the same number of levels.
+# every register keeps the same number of levels. A leaf buffer more than half that span from the centre of a
+# leaf's loads is moved to the centre.
 if {[info exists ::env(CTS_LEAF_SPAN)] && $::env(CTS_LEAF_SPAN) > 0} {
   set span_dbu [expr {int($::env(CTS_LEAF_SPAN) * $dbu)}]
   set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set split_nets 0
   set split_buffers 0
+  set moved_drivers 0
   foreach leaf [attn_clock_leaves] {
     lassign $leaf net driver root
     set parent [[$driver findITerm A] getNet]
@@ -300,7 +302,23 @@ if {[info exists ::env(CTS_LEAF_SPAN)] && $::env(CTS_LEAF_SPAN) > 0} {
     set ys [lmap load $loads { lindex $load 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $span_dbu} continue
+    if {$width + $height <= $span_dbu} {
+      # A leaf whose loads lie close together can still have its buffer far from them, which costs the loads'
+      # clock-pin slew: a buffer more than half the span from its loads' centre is moved there.
+      set cx [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set cy [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx + [[$driver getMaster] getWidth] / 2 - $cx) + abs($dy - $cy)}]
+      if {$distance > $span_dbu / 2} {
+        set cx [expr {min(max($cx - [[$driver getMaster] getWidth] / 2, [$core xMin]), [$core xMax] - [[$driver getMaster] getWidth])}]
+        set cy [expr {min(max($cy, [$core yMin]), [$core yMax] - [[$driver getMaster] getHeight])}]
+        $driver setLocation $cx $cy
+        utl::info FLW 867 [format "Leaf buffer %s moved %.1f um to its %d loads." [$driver getName] \
+          [expr {$distance / double($dbu)}] [llength $loads]]
+        incr moved_drivers
+      }
+      continue
+    }
     set parts [expr {int(ceil(double($width + $height) / $span_dbu))}]
     set parts [expr {min($parts, [llength $loads])}]
     set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
@@ -334,7 +352,7 @@ if {[info exists ::env(CTS_LEAF_SPAN)] && $::env(CTS_LEAF_SPAN) > 0} {
       [expr {($width + $height) / double($dbu)}] [llength $loads]]
     incr split_nets
   }
-  utl::info FLW 974 "Leaf split: $split_nets nets, $split_buffers buffers."
+  utl::info FLW 974 "Leaf split: $split_nets nets, $split_buffers buffers; $moved_drivers leaf buffers moved to their loads."
   detailed_placement
 }
 

@@ -91,12 +91,17 @@ export CTS_LEAF_SPAN   = 40
 # for each group of such leaves within CTS_LATE_REACH (um) of one another.
 export CTS_LATE_LEAF   = 25
 export CTS_LATE_REACH  = 60
-# Each lockup latch goes on the tree net within this reach (um) whose falling edge comes nearest the mean
-# (cts_latches.tcl).
+# Each lockup latch goes on the tree net within this reach (um), or within CTS_LATCH_FAR where none is within
+# CTS_LATCH_GOOD (ps), whose falling edge at the latch comes nearest the mean; up to 1 + CTS_LATCH_TRIES
+# candidates are timed for each latch (cts_latches.tcl).
 export CTS_LATCH_REACH = 40
-# The clock nets are routed first, alone, after the tree (flow/clock_route.tcl), and with them the query broadcasts
-# from u_dispatch into the banks, each of their nets over 40 um (half perimeter).
-export CLOCK_ROUTE_FIRST_FROM = u_dispatch/query_data*
+export CTS_LATCH_FAR   = 120
+export CTS_LATCH_GOOD  = 25
+export CTS_LATCH_TRIES = 6
+# The clock nets are routed first, alone, after the tree (flow/clock_route.tcl), and with them every net that
+# reaches a bank's input pin, directly or through buffers and inverters, over 40 um (half perimeter): the
+# broadcasts from u_dispatch, u_fill and u_broadcast and the rest of the banks' inputs.
+export CLOCK_ROUTE_FIRST_FROM = *
 export CLOCK_ROUTE_FIRST_SPAN = 40
 # hclk's registers are brought to clk's mean, since shift times the two together (see cts_post.tcl).
 export CTS_ALIGN_CLOCKS = hclk:clk

@@ -28,8 +28,25 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+# The nets routed first (clock_route.tcl) keep their wires here, and global route does not route them again, so
+# no cell on them may move: legalization that moved their registers and buffers left pins off their wires, and
+# the estimate after it read those nets without a route to the moved pins (EST-0026). Every placed cell with a
+# pin on a wired net is held while the new buffers are legalized, and released after.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
+utl::info FLW 866 "Hold in shift at global route: [llength $held] cells on wired nets held during legalization."
 global_route -start_incremental
 detailed_placement -max_displacement {3200 640}
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -global_routing
