@@ -14,8 +14,9 @@ if {[info commands ::attn_detailed_placement] eq ""} {
 }
 
 # INCREMENTAL ROUTE
-# The route after repair stopped the stage at GRT-0232 in an earlier run, since only the first route takes the
-# flow's -allow_congestion. It takes it too, and any overflow it leaves is in its congestion report.
+# Only the stage's first route takes the flow's -allow_congestion, and an incremental route that leaves overflow
+# stops the stage (GRT-0232). The incremental routes take it too, and any overflow they leave is in their
+# congestion reports.
 if {[info commands ::attn_global_route] eq ""} {
   rename ::global_route ::attn_global_route
   proc ::global_route {args} {
@@ -43,9 +44,9 @@ foreach obstruction [$bank_master getObstructions] {
 source $::env(FLOW_DIR)/attn_top/south_pins.tcl
 
 # PARASITICS AFTER INCREMENTAL ROUTES
-# In one run the stage stopped at its last estimate with EST-0005 (no global routes) after incremental routes
-# that ended with some congestion under -allow_congestion. Before an estimate from global routes, any unplaced
-# instance is legalized and the changed nets are routed again, and the stage fails if the routes are still gone.
+# An incremental route that ends with congestion under -allow_congestion can leave the router without routes, and
+# an estimate then stops the stage (EST-0005). Before an estimate from global routes, any unplaced instance is
+# legalized and the changed nets are routed again, and the stage fails if the routes are still gone.
 if {[info commands ::attn_estimate_parasitics] eq ""} {
   rename ::estimate_parasitics ::attn_estimate_parasitics
   proc ::estimate_parasitics {args} {
@@ -61,3 +62,30 @@ if {[info commands ::attn_estimate_parasitics] eq ""} {
     ::attn_estimate_parasitics {*}$args
   }
 }
+
+# NETS ROUTED FIRST, HELD THROUGH THE STAGE'S REPAIRS
+# The broadcasts routed first (clock_route.tcl, property attn_routed_first) reach this stage with detailed wires,
+# and global route takes each one's route from those wires. The resizer builds a net's buffer tree from its
+# global route, and stops the stage (RSZ-0074) where that route misses one of the net's pins, as a wire-derived
+# route does once a cell on the net is buffered, resized or moved. So for the length of the stage each such net is
+# dont_touch, and every placed cell with a pin on it dont_touch and FIRM: no repair or legalization changes them.
+# The stage's POST hook (global_route_post.tcl) releases them, and the later repairs (hold in shift, the ECO
+# rounds) treat them as any other net. The clock nets are not held: the resizer does not repair them.
+set ::attn_held_nets {}
+set ::attn_held_insts {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[odb::dbBoolProperty_find $net attn_routed_first] eq "NULL"} continue
+  $net setDoNotTouch 1
+  lappend ::attn_held_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+    lappend ::attn_held_insts $inst
+  }
+}
+if {![llength $::attn_held_nets]} { utl::error FLW 862 "No net routed first reaches global route with its wires." }
+utl::info FLW 862 "Held through global route's repairs: [llength $::attn_held_nets] nets routed first,\
+  [llength $::attn_held_insts] cells on them."
