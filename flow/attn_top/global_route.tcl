@@ -68,19 +68,36 @@ if {[info commands ::attn_estimate_parasitics] eq ""} {
 # and global route takes each one's route from those wires. The resizer builds a net's buffer tree from its
 # global route, and stops the stage (RSZ-0074) where that route misses one of the net's pins, as a wire-derived
 # route does once a cell on the net is buffered, resized or moved. So for the length of the stage each such net is
-# dont_touch, and every placed cell with a pin on it dont_touch and FIRM: no repair or legalization changes them.
-# The stage's POST hook (global_route_post.tcl) releases them, and the later repairs (hold in shift, the ECO
-# rounds) treat them as any other net. The clock nets are not held: the resizer does not repair them.
+# dont_touch. A cell whose every signal pin is on such a net or on a clock net (a repeater inside a broadcast) is
+# dont_touch and FIRM as well, so that it keeps its wires exactly; any other cell on them stays free, since the
+# resizer stops the stage (RSZ-3006) where it must put a buffer before a dont_touch cell's input, and a cell it
+# moves only sends its held nets to be routed again. The stage's POST hook (global_route_post.tcl) releases them,
+# and the later repairs (hold in shift, the ECO rounds) treat them as any other net. The clock nets are not held:
+# the resizer does not repair them.
 set ::attn_held_nets {}
 set ::attn_held_insts {}
+set held_names [dict create]
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   if {[odb::dbBoolProperty_find $net attn_routed_first] eq "NULL"} continue
   $net setDoNotTouch 1
   lappend ::attn_held_nets $net
+  dict set held_names [$net getName] 1
+}
+set seen [dict create]
+foreach net $::attn_held_nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set inside 1
+    foreach pin [$inst getITerms] {
+      set other [$pin getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND CLOCK}} continue
+      if {![dict exists $held_names [$other getName]]} { set inside 0; break }
+    }
+    if {!$inside} continue
     $inst setDoNotTouch 1
     $inst setPlacementStatus FIRM
     lappend ::attn_held_insts $inst
@@ -88,4 +105,4 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {![llength $::attn_held_nets]} { utl::error FLW 862 "No net routed first reaches global route with its wires." }
 utl::info FLW 862 "Held through global route's repairs: [llength $::attn_held_nets] nets routed first,\
-  [llength $::attn_held_insts] cells on them."
+  [llength $::attn_held_insts] cells with all their signal pins on them."

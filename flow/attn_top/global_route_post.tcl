@@ -13,7 +13,8 @@ utl::info FLW 959 "No global-route guide is on M8."
 
 # NETS ROUTED FIRST, RELEASED
 # The nets and cells held through the stage's repairs (global_route.tcl) are released. A held cell that left FIRM
-# fails the stage; a held net that lost its wires is routed by its guides like any other and is counted.
+# fails the stage; a held net that lost its wires (a free cell on it was moved, and global route routed it again)
+# is routed by its guides like any other, and is counted.
 if {![info exists ::attn_held_nets]} { utl::error FLW 863 "The nets routed first were not held in this stage." }
 set unwired 0
 foreach net $::attn_held_nets {
