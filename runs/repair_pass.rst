@@ -200,3 +200,15 @@ Placed cells                    50,207                             50,308
 =============================== ================================== ==================================
 
 The clock edits did what they were meant to at SS: the port registers moved within the bound there, and the hclk pins' slew fell below 60 ps. Two faults remain from them. g_chain[7]'s latch, tapped from clknet_3_4_0 with g_chain[3]'s, is 61.8 ps early at FF, where the tree is shorter and the fall-to-rise gap smaller than at SS, on which the taps were chosen; and the round had no hold repair, since hold depends on the new clock: about 3,000 registers now receive the clock 25 to 60 ps earlier, which left hold misses at FF in func (128 endpoints, u_merge and u_fill) and shift (135, rst_n into u_reset/u_core_sync first). Setup is still missed on the broadcasts: the round's repairs never split place15940's net, whose route kept its 696.5 um of guides, and some of its own buffers were routed round the spine too (fill_data[109] into bank 3, -124.1 ps in our session: wire30588, a BUFx2, drives 63.3 fF). The next round, flow/attn_top/eco_9.txt, is written but not listed in TOP_ECO_ROUNDS and has not run in the build: hold repair at 5 ps, setup and slew repair on this round's extraction, and g_chain[7] on a later tap; after it, the broadcast nets need a route through the spine ('guide' or a layer range; design review row 26).
+
+The run at 863a90b
+------------------
+
+One ``make signoff SIGNOFF_CORES=7`` (FLOW_CORES = 8) from an empty build folder on the tree of 863a90b, on a new machine.
+
+* The bank: ORFS through route in about 1 h 40 min (detailed route 3,842 s, no marker), then its ECO (145 cells added, resized or moved; 53,890 nets routed again); the reroute left one M4 marker on u_pv/u_acc/net6980, which three retries of that net (about 27 min each) did not clear. Its sign-off is OPEN with 27 checks passing, IR alone open (1.19% on VDD, 1.22% on VSS against 0.5% at 86.7 mW); setup +5.8 ps at SS and hold +3.7 ps at FF; every figure in runs/signoff.csv equals that of the 1671d22 build (runs/signoff_attn_bank.txt).
+* The top's tree stage: one hclk leaf buffer moved 70.7 um to its 14 loads, 20 leaves split; the 32 lockup latches placed within 61.7 ps of the clock's mean by their own timing (g_chain[25] worst); after the stage's repair (5,969 hold buffers) setup +5.3 ps and hold +7.8 ps on placement parasitics.
+* Clock route: 706 clock nets and 3,034 of the 4,838 broadcast nets that reach a bank pin routed first, with no marker left.
+* Global route: the 3,034 nets and the 5,062 cells on them held (FLW 862); the first route took 1,771 s; repair_design then stopped the stage with RSZ-3006, since place14210/A, a held cell's input on a net that is not held, could not take a buffer. Commit 6b8fc75 holds only the cells whose every signal pin is on a held net (1,954 cells on this tree database); it has not run in the stage.
+
+Not run: the top's detailed route, its sign-off and the own checks on this run's top.
