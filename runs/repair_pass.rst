@@ -209,6 +209,6 @@ One ``make signoff SIGNOFF_CORES=7`` (FLOW_CORES = 8) from an empty build folder
 * The bank: ORFS through route in about 1 h 40 min (detailed route 3,842 s, no marker), then its ECO (145 cells added, resized or moved; 53,890 nets routed again); the reroute left one M4 marker on u_pv/u_acc/net6980, which three retries of that net (about 27 min each) did not clear. Its sign-off is OPEN with 27 checks passing, IR alone open (1.19% on VDD, 1.22% on VSS against 0.5% at 86.7 mW); setup +5.8 ps at SS and hold +3.7 ps at FF; every figure in runs/signoff.csv equals that of the 1671d22 build (runs/signoff_attn_bank.txt).
 * The top's tree stage: one hclk leaf buffer moved 70.7 um to its 14 loads, 20 leaves split; the 32 lockup latches placed within 61.7 ps of the clock's mean by their own timing (g_chain[25] worst); after the stage's repair (5,969 hold buffers) setup +5.3 ps and hold +7.8 ps on placement parasitics.
 * Clock route: 706 clock nets and 3,034 of the 4,838 broadcast nets that reach a bank pin routed first, with no marker left.
-* Global route: the 3,034 nets and the 5,062 cells on them held (FLW 862); the first route took 1,771 s; repair_design then stopped the stage with RSZ-3006, since place14210/A, a held cell's input on a net that is not held, could not take a buffer. Commit 6b8fc75 holds only the cells whose every signal pin is on a held net (1,954 cells on this tree database); it has not run in the stage.
+* Global route: the 3,034 nets and the 5,062 cells on them held (FLW 862); the first route took 1,771 s; repair_design then stopped the stage with RSZ-3006, since place14210/A, a held cell's input on a net that is not held, could not take a buffer. Commit 6b8fc75 holds only the cells whose every signal pin is on a held net (1,954 cells on this tree database). The stage alone, rerun with it on this run's tree database (ORFS do-5_1_grt, 8 threads), routed in 1,544 s and took repair_design past place14210 with no error, to 39,000 of about 46,000 nets, when it was stopped for the end of the session.
 
 Not run: the top's detailed route, its sign-off and the own checks on this run's top.

@@ -13,7 +13,7 @@ Status
 Neither level is signed off. The bank's figures come from one `make signoff SIGNOFF_CORES=7` (FLOW_CORES = 8) from an empty build folder on the tree of commit 863a90b. The top has no sign-off at 863a90b: that run's top is described below as far as it went. The top's last sign-off is of an earlier layout, on the tree of 75628e8 (the third layout pass with its first ECO round, flow/attn_top/eco_8.txt, which no longer takes part in the build), and its figures are given as that layout's, not as the current flow's.
 
 * **attn_bank: SIGNOFF OPEN** (`signoff run --record` from `make signoff` on the tree of 863a90b, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt)). 27 checks pass: slack (setup +5.8 ps at SS, hold +3.7 ps at FF, every mode), clocks, electrical, routing, DRC, LVS, both proofs, crossings, gate simulation, power, coverage and mutants among them. IR stays open in [signoff/pending](signoff/pending): 1.19% on VDD and 1.22% on VSS against 0.5% at the peak's 86.7 mW. The ECO's reroute leaves one M4 spacing marker in the router's own report (u_pv/u_acc/net6980, after three tries of its own); sign-off's routing check passes.
-* **attn_top at 863a90b: not judged; the run stopped in global route.** The run built the top from synthesis through placement and the tree stage (setup +5.3 ps and hold +7.8 ps on placement parasitics after the stage's repair; the 32 lockup latches within 61.7 ps of the clock's mean, timed with placement parasitics) and routed 706 clock nets and 3,034 of the 4,838 broadcast nets into bank pins first, with no marker left. Global route then held those 3,034 nets and the 5,062 cells on them through its repairs, and repair_design stopped the stage with RSZ-3006: it could not put a buffer before place14210/A, an input of a held (dont_touch) cell. Commit 6b8fc75 holds only the cells whose every signal pin is on a held net (1,954 on that tree database); the stage has not run with it, so `make signoff` is not shown to reach the top's sign-off at 6b8fc75. The bank's stages read none of the files that 6b8fc75 changed, so its figures hold at 6b8fc75.
+* **attn_top at 863a90b: not judged; the run stopped in global route.** The run built the top from synthesis through placement and the tree stage (setup +5.3 ps and hold +7.8 ps on placement parasitics after the stage's repair; the 32 lockup latches within 61.7 ps of the clock's mean, timed with placement parasitics) and routed 706 clock nets and 3,034 of the 4,838 broadcast nets into bank pins first, with no marker left. Global route then held those 3,034 nets and the 5,062 cells on them through its repairs, and repair_design stopped the stage with RSZ-3006: it could not put a buffer before place14210/A, an input of a held (dont_touch) cell. Commit 6b8fc75 holds only the cells whose every signal pin is on a held net (1,954 on that tree database). A rerun of the stage alone with it, on the same tree database, took repair_design past place14210 with no error (39,000 of about 46,000 nets) and was stopped there when the session ran out, so `make signoff` is not shown to reach the top's sign-off at 6b8fc75. The bank's stages read none of the files that 6b8fc75 changed, so its figures hold at 6b8fc75.
 * **attn_top at 75628e8 (earlier layout): SIGNOFF FAIL** ([runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 25 checks pass, routing, DRC, LVS, IR (1.34% on VDD and 1.47% on VSS against 1.9% at 405.2 mW), equivalence, crossings, gate simulation, power, coverage and mutants among them. Three fail: slack (setup -174.5 ps at SS on 49 endpoints, the broadcasts from u_dispatch's query_data into banks 1 and 3 first; hold -11.8 ps at FF in func and -27.8 ps at FF in shift), clocks (port skew 57.3 ps at TT and 61.8 ps at FF against 50 ps) and electrical (69 pins over the 320 ps slew limit). Levels reads open on the bank's rows.
 
 Open:
@@ -21,7 +21,7 @@ Open:
 * The top's sign-off on the current flow, with its slack, clocks and electrical rows, flat timing (failing at 75628e8: setup -172.0 ps at SS, hold -16.5 ps at FF in func and -17.4 ps in shift) and the own checks on a routed top of the current flow.
 * The IR target at the specified peak is missed by the bank (1.19% and 1.22% against 0.5%; the grid faults of design review row 27 are not fixed); the top met its share at 75628e8 (1.34% and 1.47% against 1.9%), but the two levels together exceed the 2.4% that the specification leaves them.
 * Release 1.0 and the hand-off views of the current layout.
-* `make signoff` from an empty folder has not been run to its end on the current flow: at 863a90b it stopped in the top's global route (above), and the change of 6b8fc75 is untried in that stage.
+* `make signoff` from an empty folder has not been run to its end on the current flow: at 863a90b it stopped in the top's global route (above), and the change of 6b8fc75 has been run in that stage only partway, through most of repair_design.
 * Known weaknesses: global route's repairs leave the nets routed first, and the repeaters wholly inside them, as the tree stage left them (flow/attn_top/global_route.tcl), so any buffering those nets need falls to hold in shift at global route and to the ECO rounds; the bank's power in the peak run is that of bank 0, which takes fill beats in 512 of the 2,064 cycles; the top-level short-trst_n case and the legal batch case pass on the old RTL too (two-state simulation); wrong-length prefix packets can fire the dispatch assertion that at most one prefix waits (a protocol error, whose content the interface leaves undefined); a fill beat taken at the port in the cycle MBIST starts was not examined; the gate-level reset run finds scan_out unknown after reset on some chains, which end on a data flop that the reset does not clear.
 
 Closed: the bank's slack, clocks, electrical and routing at sign-off on the tree of 863a90b; on the top's earlier layout (75628e8), detailed route converged, and port skew at SS and the clock-pin slew passed. CI passed on clean clones of 13169e8 (845 s), 2265af1 (1,361 s) and 8798f15 (1,592 s).
