@@ -48,6 +48,13 @@ TOP_STAGE_FILES = $(ATTN_ROOT)/flow/attn_top/config.mk $(sort $(wildcard $(ATTN_
   $(FLOW_HOOKS) $(sort $(wildcard $(ATTN_ROOT)/constraints/*.sdc)) \
   $(addprefix $(BANK_VIEWS)/,attn_bank.lef attn_bank_slow.lib attn_bank_typical.lib attn_bank_fast.lib) \
   $(addprefix $(FLOW_BUILD)/attn_bank/abstract_edge/,attn_bank_slow.lib attn_bank_fast.lib)
+# The tree stage reads none of the hooks of the route and finish stages, nor route the hooks of finish, so an edit
+# of those leaves the earlier stages in place.
+TOP_ROUTE_HOOKS = $(addprefix $(ATTN_ROOT)/flow/attn_top/,global_route.tcl global_route_post.tcl grt_shift_hold.tcl \
+  detail_route_pre.tcl)
+TOP_FINISH_HOOKS = $(ATTN_ROOT)/flow/attn_top/final_report.tcl
+TOP_CTS_FILES   = $(filter-out $(TOP_ROUTE_HOOKS) $(TOP_FINISH_HOOKS),$(TOP_STAGE_FILES))
+TOP_ROUTE_FILES = $(filter-out $(TOP_FINISH_HOOKS),$(TOP_STAGE_FILES))
 ECO_FILES = $(ATTN_ROOT)/flow/eco.tcl $(sort $(wildcard $(ATTN_ROOT)/constraints/*.sdc))
 # The bank's ECO reads the bank's constraints alone, so that an edit of the top's leaves the bank in place.
 BANK_ECO_FILES = $(ATTN_ROOT)/flow/eco.tcl $(sort $(wildcard $(ATTN_ROOT)/constraints/attn_bank_*.sdc))
@@ -141,7 +148,7 @@ flow-top-place: flow-bank-abstract flow-bank-edge-views flow-top-synth
 # the one that global route reads (4_cts.odb), so that global route keeps them.
 flow-top-cts: flow-top-place flow-bank-abstract
 	$(call staged,top_cts,$(TOP_RESULTS)/4_cts_tree.odb,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
-	  $(TOP_STAGE_FILES),'$(ORFS_TOP) do-cts && cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts_tree.odb')
+	  $(TOP_CTS_FILES),'$(ORFS_TOP) do-cts && cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts_tree.odb')
 	$(call staged,top_clock_route,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/4_cts_tree.odb \
 	  $(ATTN_ROOT)/flow/clock_route.tcl $(ATTN_ROOT)/flow/attn_top/route_layers.tcl $(ATTN_ROOT)/flow/attn_top/config.mk,'\
 	  $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/4_cts_tree.odb \
@@ -150,7 +157,7 @@ flow-top-cts: flow-top-place flow-bank-abstract
 # Between global and detailed route, hold is repaired once more with the shift constraints
 # (flow/attn_top/grt_shift_hold.tcl).
 flow-top-route: flow-top-cts
-	$(call staged,top_route,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/4_cts.odb $(TOP_STAGE_FILES),\
+	$(call staged,top_route,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_FILES),\
 	  '$(ORFS_TOP) do-5_1_grt \
 	  && $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/5_1_grt.odb \
 	    OUT=$(TOP_RESULTS)/5_1_grt.odb,attn_top/grt_shift_hold.tcl) \
