@@ -68,8 +68,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 #   tap NET CELL PIN...  those clock pins taken off their clock net and hung on one buffer of that cell, fed from
 #                        the clock net NET and placed at the pins' centre (to move their clock arrival)
 #   size INSTANCE CELL   an instance swapped to another cell of the same footprint family
-#   feed PIN NET         an input pin (a clock buffer's) taken off its net and connected to the clock net NET of
-#                        the same tree, to move the whole branch below it to an earlier or later arrival
+#   feed PIN NET         an input pin on a clock net taken off its net and connected to the clock net NET of
+#                        the same tree: a clock buffer's, to move the whole branch below it to an earlier or later
+#                        arrival, or a register's or latch's clock pin, to move that one sink
 #   pad SITES            the cells that the round adds, resizes or moves are legalized with SITES sites of
 #                        padding on each side, so that none abuts another cell (a setting of the round, listed anywhere)
 #   slew LIMIT           a slew limit (ps) on every pin of the design for the repairs listed after it: pins that
