@@ -212,3 +212,17 @@ One ``make signoff SIGNOFF_CORES=7`` (FLOW_CORES = 8) from an empty build folder
 * Global route: the 3,034 nets and the 5,062 cells on them held (FLW 862); the first route took 1,771 s; repair_design then stopped the stage with RSZ-3006, since place14210/A, a held cell's input on a net that is not held, could not take a buffer. Commit 6b8fc75 holds only the cells whose every signal pin is on a held net (1,954 cells on this tree database). The stage alone, rerun with it on this run's tree database (ORFS do-5_1_grt, 8 threads), routed in 1,544 s and took repair_design past place14210 with no error, to 39,000 of about 46,000 nets, when it was stopped for the end of the session.
 
 Not run: the top's detailed route, its sign-off and the own checks on this run's top.
+
+The top on the current flow, at 3b20401 and 6bbbec2
+---------------------------------------------------
+
+``make signoff SIGNOFF_CORES=7`` (FLOW_CORES = 8) at 3b20401, on the build folder of the run at 863a90b. The bank's stages, the top's placement, tree stage and clock route were kept by their stamps or dates (their inputs are unchanged since 863a90b; 3b20401 stamps the tree stage on the files it reads, so an edit of a route hook no longer redoes it). The top's global route, hold in shift, detailed route and finish ran anew, and the run went on to the end: both sign-offs and the own checks.
+
+* The bank's sign-off again: OPEN, 27 checks passing, IR alone open, every figure as at 863a90b.
+* Global route (2,936 s): 3,034 nets routed first held with 1,954 cells (FLW 862). repair_design: 96 slew misses, 199 buffers in 96 nets, 603 s. repair_timing on the flow's constraints and global-route parasitics: setup from -151.1 ps at 14 endpoints to -73.2 ps at 2 (RSZ-0062), all on the shift-enable paths that the flow's SDC leaves free; hold at 1,232 endpoints, 1,975 buffers, -17.4 ps left (RSZ-0064). The release: 413 of the held nets lost their wires in the stage's incremental routes (FLW 864), and no held cell stayed FIRM (FLW 863).
+* Hold in shift at global route: 210 buffers, 8,879 cells held while they were legalized. The estimate after its incremental route read routes missing to moved pins (EST-0026) and -27.5 ps of hold; sign-off reads the routed result below.
+* Detailed route: 21,972 markers after the first round, none after the 15th; 99 minutes at 8 threads; 702,059 um of wire. Finish: 6 minutes.
+* The top's sign-off of that routed top, with no ECO round: SIGNOFF FAIL. Slack: setup -66.3 ps at SS in func and mbist (14 endpoints, chain25_lockup_bank/Q to u_fill/u_skid/g_entry[2].data[51]/SI first), hold -10.7 ps at FF in func, mbist and shift (66, 66 and 71 endpoints, u_dispatch/query_data[8] first), and in shift -4.7 ps at TT (rst_n into u_reset/u_core_sync/meta) and -0.2 ps at SS (scan_in[25] into g_chain[25]'s latch). Electrical: 76 pins over 320 ps at SS, 16 at TT and 11 at FF; the worst are the AHB port nets, whose pins lie on the south edge under bank 2 and whose input and output buffers stand at its north edge, about 170 um away (input402/A on hsize[2], 0.554 ns at SS), and the test_mode net's repeaters (wire17222/A, 0.595 ns). Clocks: port skew 67.8 ps at SS in func and mbist (4 of 1,373 port registers, the lockup latches g_chain[2], [5], [25] and [26] on leaf nets), and clock-pin slew 72.5 ps at TT on five latches at the far end of level-4 nets (g_chain[21] first). Routing, DRC, LVS, IR (1.35% on VDD, 1.31% on VSS at 404.2 mW), equivalence, crossings, gate simulation, power, coverage and mutants pass; the record is runs/signoff_attn_top_make.txt.
+* Our sessions on the flow's extraction read the same worst setup and hold (-66.3 ps, -10.7 ps) and, one corner a session, the same latch that sign-off names (g_chain[2] +67.8 ps at SS); they chose the round below.
+* The own checks on that top: scan shift through all 32 chains at both levels, scan capture, MBIST through the TAP (5,149 cycles) and the RTL reset run pass, as do the floorplan and layout checks (SLVT 13.7% at the top); the clock check fails on the five latch clock pins (64.5 to 80.7 ps at the three corners against 60 ps), flat timing fails (setup -66.3 ps at SS, hold -10.7 ps at FF in func and -8.6 ps in shift, crossing setup -11.2 ps at SS), and the gate-level reset run finds scan_out unknown after reset, as listed in the README.
+* The ECO round (flow/attn_top/eco_10.txt, commit 6bbbec2), run by hand on that routed top with the Makefile's settings for round 1 and stamped as the Makefile stamps it: repair_design at a 10% margin found 147 slew misses and put 116 buffers on 144 nets (14 cells resized); setup repair at 5 ps took 36 endpoints from -66.3 ps to +5.0 ps (71 cells resized; rebuffering failed on u_dispatch/query_data[22] and [54], RSZ-0075); hold repair at 5 ps put 358 buffers on 262 endpoints; then the named edits (7 hold buffers, five latches fed from other nets, one tap for five more). 544 cells were legalized with one free site each side, and 47,363 nets were routed again.

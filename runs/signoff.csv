@@ -29,17 +29,17 @@ attn_top,bench_peak_cycles,2064
 attn_top,bench_peak_from_ns,1225.87
 attn_top,bench_peak_gap_cycles,16
 attn_top,bench_peak_to_ns,3288.87
-attn_top,cell_area_um2,6417.97
+attn_top,cell_area_um2,6066.2
 attn_top,core_area_um2,148059
 attn_top,die_area_um2,149737
 attn_top,excepted_endpoints,636
 attn_top,exceptions,30
-attn_top,hold_slack_ns,-0.027772
+attn_top,hold_slack_ns,-0.010659
 attn_top,max_delays_ns,11
 attn_top,pair_cycles_over_ideal,1.00781
 attn_top,period_ns,1
-attn_top,power_mw,405.234
-attn_top,setup_slack_ns,-0.174503
+attn_top,power_mw,404.166
+attn_top,setup_slack_ns,-0.066292
 attn_top,synth_cells,32467
 attn_top,timed_endpoints,47468
-attn_top,wire_length_um,711147
+attn_top,wire_length_um,702076
