@@ -172,12 +172,12 @@ flow-top-final: flow-top-route
 # (flow/attn_top/) edits the last round's database, timed with its SDC (constraints/) on the flow's extraction in
 # the first round and on a fresh one after. A round with no edit listed is skipped; with none at all the variant
 # is a copy of the routed top.
-# The routed top takes one round, eco_10.txt: slew, setup and hold repair, the shift hold of the crossing into
-# u_regs, and five lockup latches moved to other nets of the tree.
-# The lists eco.txt to eco_9.txt name the cells of earlier layouts and take no part in this build: eco.txt to
-# eco_7.txt ran at commit 77ace64 on the layout of an earlier netlist, eco_8.txt at commit 75628e8 on the third
-# layout pass of this netlist, and eco_9.txt, written at commit 3a84cdb for that layout, never ran in the build.
-TOP_ECO_ROUNDS = eco_10.txt:attn_top_flow.sdc
+# The lists eco.txt to eco_10.txt name the cells of earlier layouts or of one run's routed top, and take no part in
+# this build: eco.txt to eco_7.txt ran at commit 77ace64 on the layout of an earlier netlist, eco_8.txt at commit
+# 75628e8 on the third layout pass of this netlist, eco_9.txt, written at commit 3a84cdb for that layout, never ran
+# in the build, and eco_10.txt, listed at commit 6bbbec2 for the routed top of 3b20401, ran there by hand, but its
+# detailed route did not converge (45 markers after 15 router rounds) and was stopped.
+TOP_ECO_ROUNDS =
 top_eco = $(call openroad,NUM_CORES=$(FLOW_CORES) ECO_ROUTE_TCL=flow/attn_top/route_layers.tcl \
   ECO_PLACE_ARGS="-max_displacement {3200 640}" $(1),eco.tcl)
 flow-top-eco: flow-top-final flow-bank-edge-views

@@ -225,4 +225,8 @@ The top on the current flow, at 3b20401 and 6bbbec2
 * The top's sign-off of that routed top, with no ECO round: SIGNOFF FAIL. Slack: setup -66.3 ps at SS in func and mbist (14 endpoints, chain25_lockup_bank/Q to u_fill/u_skid/g_entry[2].data[51]/SI first), hold -10.7 ps at FF in func, mbist and shift (66, 66 and 71 endpoints, u_dispatch/query_data[8] first), and in shift -4.7 ps at TT (rst_n into u_reset/u_core_sync/meta) and -0.2 ps at SS (scan_in[25] into g_chain[25]'s latch). Electrical: 76 pins over 320 ps at SS, 16 at TT and 11 at FF; the worst are the AHB port nets, whose pins lie on the south edge under bank 2 and whose input and output buffers stand at its north edge, about 170 um away (input402/A on hsize[2], 0.554 ns at SS), and the test_mode net's repeaters (wire17222/A, 0.595 ns). Clocks: port skew 67.8 ps at SS in func and mbist (4 of 1,373 port registers, the lockup latches g_chain[2], [5], [25] and [26] on leaf nets), and clock-pin slew 72.5 ps at TT on five latches at the far end of level-4 nets (g_chain[21] first). Routing, DRC, LVS, IR (1.35% on VDD, 1.31% on VSS at 404.2 mW), equivalence, crossings, gate simulation, power, coverage and mutants pass; the record is runs/signoff_attn_top_make.txt.
 * Our sessions on the flow's extraction read the same worst setup and hold (-66.3 ps, -10.7 ps) and, one corner a session, the same latch that sign-off names (g_chain[2] +67.8 ps at SS); they chose the round below.
 * The own checks on that top: scan shift through all 32 chains at both levels, scan capture, MBIST through the TAP (5,149 cycles) and the RTL reset run pass, as do the floorplan and layout checks (SLVT 13.7% at the top); the clock check fails on the five latch clock pins (64.5 to 80.7 ps at the three corners against 60 ps), flat timing fails (setup -66.3 ps at SS, hold -10.7 ps at FF in func and -8.6 ps in shift, crossing setup -11.2 ps at SS), and the gate-level reset run finds scan_out unknown after reset, as listed in the README.
-* The ECO round (flow/attn_top/eco_10.txt, commit 6bbbec2), run by hand on that routed top with the Makefile's settings for round 1 and stamped as the Makefile stamps it: repair_design at a 10% margin found 147 slew misses and put 116 buffers on 144 nets (14 cells resized); setup repair at 5 ps took 36 endpoints from -66.3 ps to +5.0 ps (71 cells resized; rebuffering failed on u_dispatch/query_data[22] and [54], RSZ-0075); hold repair at 5 ps put 358 buffers on 262 endpoints; then the named edits (7 hold buffers, five latches fed from other nets, one tap for five more). 544 cells were legalized with one free site each side, and 47,363 nets were routed again.
+* The ECO round (flow/attn_top/eco_10.txt, commit 6bbbec2), run by hand on that routed top with the Makefile's settings for round 1: repair_design at a 10% margin found 147 slew misses and put 116 buffers on 144 nets (14 cells resized); setup repair at 5 ps took 36 endpoints from -66.3 ps to +5.0 ps (71 cells resized; rebuffering failed on u_dispatch/query_data[22] and [54], RSZ-0075); hold repair at 5 ps put 358 buffers on 262 endpoints; then the named edits (7 hold buffers, five latches fed from other nets, one tap for five more). 544 cells were legalized with one free site each side, and 47,363 nets were routed again.
+* The round's detailed route read 22,521 markers after its first router round, 5,141 after the second, 87 after the 11th and 46 after the 12th, and then stayed at 45 (14 M2 shorts, 9 M4 end-of-line keep-outs, 6 M4 shorts and the rest on M2, M3, V3 and M6) through the 15th; by then each round ran about 9 minutes on one thread, a sign that the markers lay in one region. The round was stopped there, 2 h 13 min after it began, before the router wrote its marker report, so their place is not known. eco_10.txt is no longer listed in TOP_ECO_ROUNDS (the commit after 6bbbec2), and the build's top is the routed top of 3b20401 with no ECO round.
+* CI (``.ci/run`` on a clean clone with an empty HOME) passed on 6bbbec2 in 1,301 s.
+
+Not run: an ECO round that routes to the end, the top's sign-off with its repairs, and ``make signoff`` from an empty build folder on the current flow (the bank's build alone took 4 h 15 min here, the top's stages from the tree on about 4 h).

@@ -10,21 +10,21 @@ The specification with floorplan, clocking and grids is [doc/plan.rst](doc/plan.
 Status
 ------
 
-Neither level is signed off. The bank's figures come from `make signoff SIGNOFF_CORES=7` (FLOW_CORES = 8) from an empty build folder on the tree of 863a90b; its stages read nothing changed since, and its sign-off at 3b20401 gave the same figures. The top's figures come from `make signoff SIGNOFF_CORES=7` on the tree of 3b20401, which kept the bank, the top's placement, tree and clock route of that build by their stamps and dates, ran the top's global route, detailed route and finish anew, and ran on to its end with no stage stopping: both sign-offs and the own checks. That top has no ECO round. Commit 6bbbec2 lists one (flow/attn_top/eco_10.txt, TOP_ECO_ROUNDS); it is not yet shown through sign-off, so the current flow's top has no sign-off of its own.
+Neither level is signed off. The bank's figures come from `make signoff SIGNOFF_CORES=7` (FLOW_CORES = 8) from an empty build folder on the tree of 863a90b; its stages read nothing changed since, and its sign-off at 3b20401 gave the same figures. The top's figures come from `make signoff SIGNOFF_CORES=7` on the tree of 3b20401, which kept the bank, the top's placement, tree and clock route of that build by their stamps and dates, ran the top's global route, detailed route and finish anew, and ran on to its end with no stage stopping: both sign-offs and the own checks. That top has no ECO round, and the flow at this commit lists none, so it is the current flow's top.
 
 * **attn_bank: SIGNOFF OPEN** (`signoff run --record` from `make signoff`, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt)). 27 checks pass: slack (setup +5.8 ps at SS, hold +3.7 ps at FF, every mode), clocks, electrical, routing, DRC, LVS, both proofs, crossings, gate simulation, power, coverage and mutants among them. IR stays open in [signoff/pending](signoff/pending): 1.19% on VDD and 1.22% on VSS against 0.5% at the peak's 86.7 mW. The ECO's reroute leaves one M4 spacing marker in the router's own report (u_pv/u_acc/net6980, after three tries of its own); sign-off's routing check passes.
 * **attn_top at 3b20401, no ECO round: SIGNOFF FAIL** ([runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 25 checks pass, routing, DRC, LVS, IR (1.35% on VDD and 1.31% on VSS against 1.9% at 404.2 mW), equivalence, crossings, gate simulation, power, coverage and mutants among them; levels reads open on the bank's rows. Three fail. Slack: setup -66.3 ps at SS in func and mbist (14 endpoints, the skid entries of u_fill first; u_bank1/query_data[22] at -41.3 ps in our session), hold -10.7 ps at FF in func, mbist and shift (66 to 71 endpoints, u_dispatch/query_data first), and in shift -4.7 ps at TT (rst_n into u_reset/u_core_sync) and -0.2 ps at SS (scan_in[25] into its latch). Clocks: port skew 67.8 ps at SS (four lockup latches on leaf nets, 4 of 1,373 port registers) and clock-pin slew 72.5 ps at TT on five latches at the far end of level-4 nets. Electrical: 76 pins over 320 ps at SS (16 at TT, 11 at FF), the worst on the AHB ports, whose pins lie on the south edge under bank 2 about 170 um from their buffers (input402/A on hsize[2], 0.554 ns at SS), and on the test_mode repeaters (wire17222/A, 0.595 ns).
-* **The ECO round of 6bbbec2** (flow/attn_top/eco_10.txt): slew, setup and hold repair on the flow's extraction, hold buffers on the crossing into u_regs that shift times, five lockup latches moved to other nets of the tree and five hung on one tap. In its own session on the flow's extraction, setup went from -66.3 ps to +5.0 ps and hold repair put 358 buffers on 262 endpoints. Its reroute, sign-off and own checks had not finished when these records were written.
+* **The ECO round written for that top** (flow/attn_top/eco_10.txt, listed at 6bbbec2 and out of the build again): slew, setup and hold repair on the flow's extraction, hold buffers on the crossing into u_regs that shift times, five lockup latches moved to other nets of the tree and five hung on one tap. Its session took setup from -66.3 ps to +5.0 ps and put 358 hold buffers on 262 endpoints, but the detailed route of its 47,363 rerouted nets stalled at 45 markers (M2 and M4 shorts and end-of-line keep-outs) from the 12th to the 15th router round, each about 9 minutes on one thread, and was stopped before the router wrote its marker report. The top has no routed database with these repairs.
 
 Open:
 
 * The top's sign-off with slack, clocks and electrical passing, and flat timing (at 3b20401: setup -66.3 ps at SS, hold -10.7 ps at FF in func and -8.6 ps in shift, and -11.2 ps of setup on the crossing into the banks).
-* Not mended by the ECO round, so open whatever its sign-off reads: the shift hold of rst_n into u_reset/u_core_sync (-4.7 ps at TT), which the flow's constraints and so the round's hold repair do not time; and the AHB port nets, which are about 170 um long because their pins lie under bank 2 (a floorplan fault of the south pins), if repair_design does not buffer nets driven from a port.
-* `make signoff` from an empty build folder to its end in one run: the bank takes 4 h 15 min and the top about 5 h here (detailed route 99 minutes, the ECO round's reroute over 80), more than one session; no such run has been made of the current flow.
+* An ECO round on the routed top whose detailed route converges; the markers' place in the stalled round is not known. Two misses need edits that eco_10.txt does not hold or may not make: the shift hold of rst_n into u_reset/u_core_sync (-4.7 ps at TT), which the flow's constraints do not time, so no hold repair of the flow sees it; and the AHB port nets, about 170 um long because their pins lie on the south edge under bank 2 (a floorplan fault of the south pins), which repair_design may not buffer from a port.
+* `make signoff` from an empty build folder to its end in one run: the bank took 4 h 15 min here and the top, with no ECO round, about 4 h (tree stage and clock route about an hour, global route 49 minutes, detailed route 99 minutes, sign-off 80 minutes), more than one session; no such run has been made of the current flow.
 * The IR target at the specified peak is missed by the bank (1.19% and 1.22% against 0.5%; the grid faults of design review row 27 are not fixed); the top meets its share (1.35% and 1.31% against 1.9%), but the two levels together exceed the 2.4% that the specification leaves them.
 * Release 1.0 and the hand-off views of the current layout.
 * Own checks on the top of 3b20401: the clock check fails (the five latch clock pins, 64.5 to 80.7 ps at the three corners), flat timing fails (above), the gate-level reset run finds scan_out unknown after reset on some chains, which end on a data flop that the reset does not clear; the scan shift and capture runs, MBIST through the TAP, the RTL reset run and the floorplan and layout checks pass.
-* Known weaknesses: global route's repairs leave the nets routed first, and the repeaters wholly inside them, as the tree stage left them (flow/attn_top/global_route.tcl), so their buffering falls to the ECO round; the bank's power in the peak run is that of bank 0, which takes fill beats in 512 of the 2,064 cycles; the top-level short-trst_n case and the legal batch case pass on the old RTL too (two-state simulation); wrong-length prefix packets can fire the dispatch assertion that at most one prefix waits (a protocol error, whose content the interface leaves undefined); a fill beat taken at the port in the cycle MBIST starts was not examined.
+* Known weaknesses: global route's repairs leave the nets routed first, and the repeaters wholly inside them, as the tree stage left them (flow/attn_top/global_route.tcl), so their sizing and buffering fall to an ECO round, and at this commit none runs (u_bank1/query_data[22] at -41.3 ps of setup at SS in our session on the flow's extraction); the bank's power in the peak run is that of bank 0, which takes fill beats in 512 of the 2,064 cycles; the top-level short-trst_n case and the legal batch case pass on the old RTL too (two-state simulation); wrong-length prefix packets can fire the dispatch assertion that at most one prefix waits (a protocol error, whose content the interface leaves undefined); a fill beat taken at the port in the cycle MBIST starts was not examined.
 
 Closed: the bank's slack, clocks, electrical and routing at sign-off; `make signoff` running from the top's global route to the end of both sign-offs and the own checks with no stage stopping (3b20401); the top's routing, DRC, LVS and IR at sign-off on that layout. CI passed on clean clones of 2265af1 (1,361 s), 8798f15 (1,592 s) and 6bbbec2 (1,301 s).
 
@@ -43,11 +43,11 @@ Timing figures rest on the SRAMs' typical-only views and, at the top, on the ban
 | Mixed suffixes | recorded | 17.609 cycles per pair | bench `+test=mixed` |
 | MBIST | under 20,000 cycles | 5,126 cycles, pass (RTL bench and gate simulation) | bench, gatesim, bank sign-off on the tree of 863a90b |
 | Bank cells | limit 52,000 | 45,841 synthesized | bank sign-off on the tree of 863a90b |
-| Top cells | limit 34,000 | 32,467 synthesized; 29,897 without buffers and ties (sign-off's size check); 50,308 after route and the first ECO round with the repairs' buffers | top sign-off and final report, tree of 13169e8 and, after route, 75628e8 |
+| Top cells | limit 34,000 | 32,467 synthesized; 29,897 without buffers and ties (sign-off's size check); 45,598 after route with the repairs' buffers, fill and tap cells aside | top sign-off, tree of 3b20401 |
 | SLVT share | at most 28% per level | top 13.7%, bank 22.7% | own layout check, tree of 3b20401 |
 | IR drop | 1.9% top, 0.5% bank, at 1.25 times the peak | top 1.35% VDD and 1.31% VSS at 404.2 mW (met); bank 1.19% VDD and 1.22% VSS at 86.7 mW (missed; open in signoff/pending) | top sign-off on the tree of 3b20401, bank sign-off on the tree of 863a90b |
 | Power at the peak | recorded | top 404.2 mW with the banks, bank 86.7 mW | `+test=peak`, sign-off's power, trees of 3b20401 (top) and 863a90b (bank) |
-| Scan | 32 chains within 5% of the mean | 32 chains of 1,061 to 1,065 flops each, a bank chain of 881 to 882 among them; shift simulated through every chain at both levels | scan map on the tree of 13169e8; scan runs on the final databases of 75628e8 |
+| Scan | 32 chains within 5% of the mean | 32 chains of 1,061 to 1,065 flops each, a bank chain of 881 to 882 among them; shift simulated through every chain at both levels | scan map on the tree of 13169e8; scan runs on the final databases of 3b20401 |
 | Mutants | 26 of 30 and 14 of 20 caught | top 28 and 16, bank 26 and 16 | top sign-off on the tree of 3b20401, bank sign-off on the tree of 863a90b |
 | Coverage | 90% of lines and branches | top 98.5% and 96.3%, bank 98.4% and 97.8% | the same runs |
 
