@@ -216,7 +216,7 @@ Not run: the top's detailed route, its sign-off and the own checks on this run's
 The top on the current flow, at 3b20401 and 6bbbec2
 ---------------------------------------------------
 
-``make signoff SIGNOFF_CORES=7`` (FLOW_CORES = 8) at 3b20401, on the build folder of the run at 863a90b. The bank's stages, the top's placement, tree stage and clock route were kept by their stamps or dates (their inputs are unchanged since 863a90b; 3b20401 stamps the tree stage on the files it reads, so an edit of a route hook no longer redoes it). The top's global route, hold in shift, detailed route and finish ran anew, and the run went on to the end: both sign-offs and the own checks.
+``make signoff SIGNOFF_CORES=7`` (FLOW_CORES = 8) at 3b20401, on the build folder of the run at 863a90b. The bank's stages, the top's placement, tree stage and clock route were kept by their stamps or dates (their inputs are unchanged since 863a90b; 3b20401 stamps the tree stage on the files it reads, so an edit of a route hook no longer redoes it; the tree stage's stamp was written anew for that narrower input list without running the stage, after a check that only the dropped hooks differed). The top's global route, hold in shift, detailed route and finish ran anew, and the run went on to the end: both sign-offs and the own checks.
 
 * The bank's sign-off again: OPEN, 27 checks passing, IR alone open, every figure as at 863a90b.
 * Global route (2,936 s): 3,034 nets routed first held with 1,954 cells (FLW 862). repair_design: 96 slew misses, 199 buffers in 96 nets, 603 s. repair_timing on the flow's constraints and global-route parasitics: setup from -151.1 ps at 14 endpoints to -73.2 ps at 2 (RSZ-0062), all on the shift-enable paths that the flow's SDC leaves free; hold at 1,232 endpoints, 1,975 buffers, -17.4 ps left (RSZ-0064). The release: 413 of the held nets lost their wires in the stage's incremental routes (FLW 864), and no held cell stayed FIRM (FLW 863).
