@@ -26,7 +26,7 @@ Open:
 * Own checks on the top of 3b20401: the clock check fails (the five latch clock pins, 64.5 to 80.7 ps at the three corners), flat timing fails (above), the gate-level reset run finds scan_out unknown after reset on some chains, which end on a data flop that the reset does not clear; the scan shift and capture runs, MBIST through the TAP, the RTL reset run and the floorplan and layout checks pass.
 * Known weaknesses: global route's repairs leave the nets routed first, and the repeaters wholly inside them, as the tree stage left them (flow/attn_top/global_route.tcl), so their sizing and buffering fall to an ECO round, and at this commit none runs (u_bank1/query_data[22] at -41.3 ps of setup at SS in our session on the flow's extraction); the bank's power in the peak run is that of bank 0, which takes fill beats in 512 of the 2,064 cycles; the top-level short-trst_n case and the legal batch case pass on the old RTL too (two-state simulation); wrong-length prefix packets can fire the dispatch assertion that at most one prefix waits (a protocol error, whose content the interface leaves undefined); a fill beat taken at the port in the cycle MBIST starts was not examined.
 
-Closed: the bank's slack, clocks, electrical and routing at sign-off; `make signoff` running from the top's global route to the end of both sign-offs and the own checks with no stage stopping (3b20401); the top's routing, DRC, LVS and IR at sign-off on that layout. CI passed on clean clones of 2265af1 (1,361 s), 8798f15 (1,592 s) and 6bbbec2 (1,301 s).
+Closed: the bank's slack, clocks, electrical and routing at sign-off; `make signoff` running from the top's global route to the end of both sign-offs and the own checks with no stage stopping (3b20401); the top's routing, DRC, LVS and IR at sign-off on that layout. CI passed on clean clones of 8798f15 (1,592 s), 6bbbec2 (1,301 s) and da29c65 (1,544 s).
 
 RTL freeze was declared at commit 7147050; the repairs of commit 848be79 changed the RTL after it, by the faults found against the specification (runs/repair_pass.rst).
 
