@@ -441,14 +441,20 @@ if {$reroute_guided} {
 }
 utl::info FLW 982 "ECO: $rerouted nets routed again."
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname $::env(OUT_ODB)]_drc.rpt \
+# ECO_ROUTE_ITERS (default 64) caps the router's rounds in the whole reroute; the markers it leaves go to the
+# tries below, which route their nets alone.
+set route_iters [expr {[info exists ::env(ECO_ROUTE_ITERS)] && $::env(ECO_ROUTE_ITERS) ne "" ? $::env(ECO_ROUTE_ITERS) : 64}]
+if {![string is integer -strict $route_iters] || $route_iters < 1} { utl::error FLW 882 "ECO_ROUTE_ITERS '$route_iters' is no positive count." }
+detailed_route -droute_end_iter $route_iters -verbose 1 -output_drc [file rootname $::env(OUT_ODB)]_drc.rpt \
   -drc_report_iter_step 8
 
 # MARKERS LEFT BY THE REROUTE
 # The whole reroute of the bank's ECO held one M4 spacing marker at a register file's pin edge through its last
 # router rounds. The nets that the router's report names at each marker lose their wires and are routed alone
 # again, with the rest of the routes in place, up to three times with another seed each time. An unreadable
-# report stops the round; markers still left after the third try stay in the report that sign-off reads.
+# report stops the round; markers still left after the third try, or after a try that did not lower their count,
+# stay in the report that sign-off reads (in the bank's ECO each try took about 27 minutes, and the second and
+# third left the one marker that the first had left).
 proc eco_marker_nets {report} {
   set block [ord::get_db_block]
   if {![file readable $report]} { utl::error FLW 892 "ECO: no router report $report." }
@@ -479,8 +485,13 @@ for {set try 1} {$try <= 3 && [detailed_route_num_drvs] > 0} {incr try} {
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  set before [detailed_route_num_drvs]
   if {[catch {detailed_route -droute_end_iter 64 -verbose 1 -or_seed [expr {41 + $try}] -output_drc $report} err]} {
     utl::warn FLW 888 "ECO: the router stopped on try $try: $err"
+    break
+  }
+  if {[detailed_route_num_drvs] >= $before} {
+    utl::info FLW 883 "ECO: try $try left [detailed_route_num_drvs] markers of $before; no further try."
     break
   }
 }
