@@ -9,3 +9,19 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # added delay counts only against the one-period bound of those crossings.
 unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# RESETS AND SCAN PINS IN SHIFT
+# Shift strobes the three resets and the scan pins from each clock's mean arrival and checks their hold there
+# (attn_top_shift.sdc), where func bounds them with no hold relation. The flow times that hold too, so that every
+# hold repair of the flow sees it, not only the one in shift at global route: the routed top of 3b20401 missed
+# hold in shift at rst_n into u_reset/u_core_sync (-4.7 ps at TT) and at scan_in[25] into its lockup latch. Only
+# the min side moves to the mean; the max side keeps func's bound.
+unset_path_exceptions -hold -from [get_ports {rst_n hresetn trst_n}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
+set_input_delay {*}[at_mean_arrival tck] -min 0 [get_ports trst_n]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]

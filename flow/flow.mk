@@ -48,12 +48,13 @@ TOP_STAGE_FILES = $(ATTN_ROOT)/flow/attn_top/config.mk $(sort $(wildcard $(ATTN_
   $(FLOW_HOOKS) $(sort $(wildcard $(ATTN_ROOT)/constraints/*.sdc)) \
   $(addprefix $(BANK_VIEWS)/,attn_bank.lef attn_bank_slow.lib attn_bank_typical.lib attn_bank_fast.lib) \
   $(addprefix $(FLOW_BUILD)/attn_bank/abstract_edge/,attn_bank_slow.lib attn_bank_fast.lib)
-# The tree stage reads none of the hooks of the route and finish stages, nor route the hooks of finish, so an edit
-# of those leaves the earlier stages in place.
-TOP_ROUTE_HOOKS = $(addprefix $(ATTN_ROOT)/flow/attn_top/,global_route.tcl global_route_post.tcl grt_shift_hold.tcl \
+# The tree stage reads none of the hooks of the clock route, route and finish stages, nor route the hooks of
+# finish, so an edit of those leaves the earlier stages in place.
+TOP_ROUTE_HOOKS = $(addprefix $(ATTN_ROOT)/flow/attn_top/,global_route.tcl global_route_post.tcl grt_repair.tcl \
   detail_route_pre.tcl)
 TOP_FINISH_HOOKS = $(ATTN_ROOT)/flow/attn_top/final_report.tcl
-TOP_CTS_FILES   = $(filter-out $(TOP_ROUTE_HOOKS) $(TOP_FINISH_HOOKS),$(TOP_STAGE_FILES))
+TOP_CLOCK_ROUTE_HOOKS = $(ATTN_ROOT)/flow/attn_top/latch_routed.tcl
+TOP_CTS_FILES   = $(filter-out $(TOP_CLOCK_ROUTE_HOOKS) $(TOP_ROUTE_HOOKS) $(TOP_FINISH_HOOKS),$(TOP_STAGE_FILES))
 TOP_ROUTE_FILES = $(filter-out $(TOP_FINISH_HOOKS),$(TOP_STAGE_FILES))
 ECO_FILES = $(ATTN_ROOT)/flow/eco.tcl $(sort $(wildcard $(ATTN_ROOT)/constraints/*.sdc))
 # The bank's ECO reads the bank's constraints alone, so that an edit of the top's leaves the bank in place.
@@ -144,23 +145,29 @@ flow-top-place: flow-bank-abstract flow-bank-edge-views flow-top-synth
 	$(call openroad,VARS=$(TOP_VARS) ODB=$(TOP_PLACED) SDC=constraints/attn_top_func.sdc,report_place.tcl) \
 	  | tee $(FLOW_BUILD)/attn_top/place_report.txt
 
-# The tree (4_cts_tree.odb) is followed by the clock nets routed alone (flow/clock_route.tcl), whose database is
-# the one that global route reads (4_cts.odb), so that global route keeps them.
+# The tree (4_cts_tree.odb) is followed by the clock nets routed alone (flow/clock_route.tcl) and the lockup
+# latches hung again on those routed nets where they miss (flow/attn_top/latch_routed.tcl); that database is the
+# one that global route reads (4_cts.odb), so that global route keeps the clock nets.
 flow-top-cts: flow-top-place flow-bank-abstract
 	$(call staged,top_cts,$(TOP_RESULTS)/4_cts_tree.odb,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
 	  $(TOP_CTS_FILES),'$(ORFS_TOP) do-cts && cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts_tree.odb')
 	$(call staged,top_clock_route,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/4_cts_tree.odb \
-	  $(ATTN_ROOT)/flow/clock_route.tcl $(ATTN_ROOT)/flow/attn_top/route_layers.tcl $(ATTN_ROOT)/flow/attn_top/config.mk,'\
+	  $(ATTN_ROOT)/flow/clock_route.tcl $(ATTN_ROOT)/flow/attn_top/route_layers.tcl $(ATTN_ROOT)/flow/attn_top/config.mk \
+	  $(TOP_CLOCK_ROUTE_HOOKS) $(sort $(wildcard $(ATTN_ROOT)/constraints/attn_top_*.sdc)),'\
 	  $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/4_cts_tree.odb \
-	    OUT=$(TOP_RESULTS)/4_cts.odb,clock_route.tcl)')
+	    OUT=$(TOP_RESULTS)/4_cts_routed.odb,clock_route.tcl) \
+	  && $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/4_cts_routed.odb \
+	    OUT=$(TOP_RESULTS)/4_cts.odb,attn_top/latch_routed.tcl)')
 
-# Between global and detailed route, hold is repaired once more with the shift constraints
-# (flow/attn_top/grt_shift_hold.tcl).
+# Between global and detailed route, the broadcasts routed first are repaired with every other net, setup and
+# hold with the flow's SDC, and hold once more with the shift constraints (flow/attn_top/grt_repair.tcl).
 flow-top-route: flow-top-cts
 	$(call staged,top_route,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_FILES),\
 	  '$(ORFS_TOP) do-5_1_grt \
 	  && $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/5_1_grt.odb \
-	    OUT=$(TOP_RESULTS)/5_1_grt.odb,attn_top/grt_shift_hold.tcl) \
+	    OUT=$(TOP_RESULTS)/5_1_grt.odb GRT_SDC=attn_top_flow.sdc GRT_REPAIRS="setup hold",attn_top/grt_repair.tcl) \
+	  && $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/5_1_grt.odb \
+	    OUT=$(TOP_RESULTS)/5_1_grt.odb GRT_SDC=attn_top_shift.sdc GRT_REPAIRS=hold,attn_top/grt_repair.tcl) \
 	  && $(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc')
 
 flow-top-final: flow-top-route

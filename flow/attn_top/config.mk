@@ -65,7 +65,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # Repair puts repeaters on the long nets over the banks, up to 170 um from the nearest row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {3200 640}
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_top/south_pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_top/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
@@ -98,6 +98,12 @@ export CTS_LATCH_REACH = 40
 export CTS_LATCH_FAR   = 120
 export CTS_LATCH_GOOD  = 25
 export CTS_LATCH_TRIES = 6
+# Once the clock nets are routed (flow/attn_top/latch_routed.tcl), a latch whose falling edge lies more than
+# LATCH_GOOD_PS from the mean at SS, TT or FF, or whose clock pin's slew at SS is over LATCH_SLEW_PS, is hung again
+# on the attach point nearest the mean, its wire counted at LATCH_PS_PER_UM.
+export LATCH_GOOD_PS   = 25
+export LATCH_SLEW_PS   = 50
+export LATCH_PS_PER_UM = 0.2
 # The clock nets are routed first, alone, after the tree (flow/clock_route.tcl), and with them every net that
 # reaches a bank's input pin, directly or through buffers and inverters, over 40 um (half perimeter): the
 # broadcasts from u_dispatch, u_fill and u_broadcast and the rest of the banks' inputs.
