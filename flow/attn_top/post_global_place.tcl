@@ -20,7 +20,13 @@ foreach inst [$block getInsts] {
   set row_y [expr {max($row_y, [$box yMax])}]
 }
 if {!$row_y} { utl::error FLW 851 "SOUTH PORT BUFFERS: no lower bank." }
-set row_y [expr {$row_y + round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set bank_top $row_y
+set row_y ""
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y >= $bank_top && ($row_y eq "" || $y < $row_y)} { set row_y $y }
+}
+if {$row_y eq ""} { utl::error FLW 851 "SOUTH PORT BUFFERS: no row above the lower banks." }
 set clocks {hclk tck}
 set moved 0
 set added 0
