@@ -44,13 +44,16 @@ foreach bterm [$block getBTerms] {
   if {![llength $loads]} continue
   if {[llength $loads] > 1} {
     if {[$bterm getIoType] ne "INPUT"} { utl::error FLW 851 "SOUTH PORT BUFFERS: output [$bterm getName] drives [llength $loads] pins." }
-    set pins {}
+    # Made in the database: the session's parasitics predate the scan stitch, and the resizer's insert_buffer
+    # stops on them (EST-0104).
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] port_buffer_[$bterm getName]]
+    set buffered [odb::dbNet_create $block port_buffer_[$bterm getName]_net]
     foreach iterm $loads {
-      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      $iterm disconnect
+      $iterm connect $buffered
     }
-    set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
-      -buffer_name port_buffer_[$bterm getName] -net_name port_buffer_[$bterm getName]_net]
-    set inst [sta::sta_to_db_inst $buffer]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $buffered
     incr added
   } else {
     set inst [[lindex $loads 0] getInst]
