@@ -10,17 +10,15 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# RESETS AND SCAN PINS IN SHIFT
-# Shift strobes the three resets and the scan pins from each clock's mean arrival and checks their hold there
-# (attn_top_shift.sdc), where func bounds them with no hold relation. The flow times that hold too, so that every
-# hold repair of the flow sees it, not only the one in shift at global route: the routed top of 3b20401 missed
-# hold in shift at rst_n into u_reset/u_core_sync (-4.7 ps at TT) and at scan_in[25] into its lockup latch. Only
-# the min side moves to the mean; the max side keeps func's bound.
-unset_path_exceptions -hold -from [get_ports {rst_n hresetn trst_n}]
+# SCAN PINS IN SHIFT
+# Shift strobes the scan pins from the clock's mean arrival and checks their hold there (attn_top_shift.sdc), where
+# func bounds them with no hold relation. The flow times that hold too, so that every hold repair of the flow sees
+# it, not only the one in shift at global route: the routed top of 3b20401 missed hold in shift at scan_in[25] into
+# its lockup latch. The max side keeps func's bounds, which set_max_delay gives. The resets stay as func has them:
+# a reset's delay from the mean would bring the reference register's latency into its -ignore_clock_latency bound
+# (rst_n to res_tvalid read -314 ps of setup after the tree), so their hold in shift is repaired by the shift pass
+# at global route alone (flow/attn_top/grt_repair.tcl).
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
-set_input_delay {*}[at_mean_arrival tck] -min 0 [get_ports trst_n]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_input_delay {*}$outside -max 0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
