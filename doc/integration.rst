@@ -36,24 +36,27 @@ Each bank has all its pins on its south edge in R0, so the mirrored placement tu
 Pins
 ----
 
-The flow places the pins anew in each run. ``flow/attn_top/pins.tcl`` fixes each group's edge and, on the west and east edges, keeps it within the spine (y 169.94 to 265.30). ``flow/attn_top/south_pins.tcl`` spreads the south pins in their placed order over the whole edge, on slots at least 1.14 um apart and 0.7 um clear of every M7 strap, because the south nets climb over the lower banks on M7 and overflowed global route when the pins were packed. Positions inside an edge can therefore move between runs, and the cluster should take them from the final run's database.
+The flow places the pins anew in each run. ``flow/attn_top/pins.tcl`` fixes each group's edge and, on the west and east edges, keeps it within the spine (y 169.94 to 265.30). ``flow/attn_top/south_pins.tcl`` spreads the south pins over the whole edge, on slots at least 1.14 um apart and 0.7 um clear of every M7 strap, because the south nets climb over the lower banks on M7 and overflowed global route when the pins were packed. The AHB, TAP and test pins that reach a cell take the slots whose columns end in the spine's rows beside the prefix SRAMs or in the channels between them; the scan pins (scan_en among them) and the unread AHB inputs take the slots left, some of them under the SRAMs. Each group keeps its placed order. After global placement each south port's first cell is placed in its pin's column on the spine's first row (``flow/attn_top/post_global_place.tcl``), so that every south net runs straight up its column. Positions inside an edge can therefore move between runs, and the cluster should take them from the final run's database.
 
-We list the spans from the placed database of the last top run. West and east pins are on M4 (0.084 by 0.024 um) and M6 (0.069 by 0.032 um), and the pin placer chose the layer of each bit. South pins are on M7 (0.032 by 0.07 um). The north edge has no pins.
+The tables below were printed by ``flow/pin_spans.tcl`` from the placed top of commit 0e1c3b8. West and east pins are on M4 (0.084 by 0.024 um) and M6 (0.069 by 0.032 um), and the pin placer chose the layer of each bit. South pins are on M7 (0.032 by 0.07 um). The north edge has no pins.
 
 West edge, y in um:
 
 ============================================ ====== ======== ====================
 Bus                                          Width  Layer    Span
 ============================================ ====== ======== ====================
-fill_tdata                                   256    M4, M6   169.980 to 253.776
-query_tdata                                  256    M4, M6   170.076 to 254.652
-query_tuser                                  9      M4, M6   222.160 to 235.548
-fill_tdest                                   5      M6       228.944 to 231.632
-query_tdest                                  2      M4, M6   229.712 to 237.180
-query_tid                                    8      M4, M6   230.736 to 239.772
-query_tready, query_tvalid                   2      M6, M4   231.888, 232.572
-rst_n                                        1      M6       232.656
-fill_tready, fill_tlast, fill_tvalid         3      M4       232.668 to 235.932
+fill_tdata                                   256    M4, M6   170.172 to 260.700
+query_tdata                                  256    M4, M6   170.364 to 249.680
+query_tid                                    8      M6       202.960 to 207.568
+query_tdest                                  2      M4, M6   207.440 to 215.964
+query_tuser                                  9      M4, M6   208.976 to 216.444
+query_tready                                 1      M4       211.644
+query_tvalid                                 1      M4       213.084
+fill_tdest                                   5      M6       222.544 to 228.176
+rst_n                                        1      M4       226.812
+fill_tready                                  1      M6       227.536
+fill_tlast                                   1      M6       230.224
+fill_tvalid                                  1      M6       231.376
 query_tlast                                  1      M4       265.116
 clk                                          1      M4       265.212
 ============================================ ====== ======== ====================
@@ -63,34 +66,42 @@ East edge, y in um:
 ============================================ ====== ======== ====================
 Bus                                          Width  Layer    Span
 ============================================ ====== ======== ====================
-res_tuser                                    16     M4, M6   185.680 to 260.432
-res_tid                                      8      M4, M6   188.880 to 191.004
-res_tdata                                    256    M4, M6   191.388 to 263.248
-res_tready, res_tvalid, res_tlast            3      M4, M6   225.104 to 235.836
+res_tid                                      8      M6       184.784 to 188.752
+res_tuser                                    16     M4, M6   187.856 to 247.068
+res_tdata                                    256    M4, M6   191.196 to 263.760
+res_tready                                   1      M4       219.516
+res_tlast                                    1      M4       222.300
+res_tvalid                                   1      M4       223.452
 ============================================ ====== ======== ====================
 
 South edge, x in um, all on M7:
 
-============================================ ====== ====================
-Bus                                          Width  Span
-============================================ ====== ====================
-haddr                                        12     2.000 to 145.424
-htrans                                       2      6.160 to 104.528
-hwdata                                       32     10.384 to 166.992
-scan_en                                      1      65.552
-hresetn                                      1      69.776
-hrdata                                       32     70.928 to 190.928
-hclk                                         1      92.560
-hreadyout, hready, hsel, hresp               4      96.784 to 108.752
-hsize                                        3      129.168 to 142.288
-hwrite                                       1      134.608
-irq                                          1      169.296
-scan_out                                     32     194.000 to 340.944
-tck, tdi, tms, tdo                           4      221.008 to 231.824
-scan_in                                      32     237.200 to 307.408
-trst_n                                       1      239.504
-test_mode                                    1      271.888
-============================================ ====== ====================
+============================================ ====== ======== ====================
+Bus                                          Width  Layer    Span
+============================================ ====== ======== ====================
+hclk                                         1      M7       2.000
+haddr                                        12     M7       5.008 to 313.936
+hrdata                                       32     M7       6.160 to 270.736
+htrans                                       2      M7       18.128 to 180.112
+hwdata                                       32     M7       23.504 to 323.600
+hreadyout                                    1      M7       72.080
+scan_en                                      1      M7       124.944
+scan_out                                     32     M7       129.168 to 339.792
+hready                                       1      M7       168.144
+hresp                                        1      M7       172.368
+scan_in                                      32     M7       173.520 to 254.544
+hsize                                        3      M7       174.672 to 266.512
+hsel                                         1      M7       223.312
+hwrite                                       1      M7       275.024
+hresetn                                      1      M7       282.704
+irq                                          1      M7       288.080
+tck                                          1      M7       325.904
+tdi                                          1      M7       330.128
+tms                                          1      M7       331.280
+trst_n                                       1      M7       335.568
+tdo                                          1      M7       336.720
+test_mode                                    1      M7       340.944
+============================================ ====== ======== ====================
 
 The edges hold 544 pins on the west, 283 on the east and 160 on the south.
 

@@ -156,8 +156,11 @@ flow-top-cts: flow-top-place flow-bank-abstract
 	  $(TOP_CLOCK_ROUTE_HOOKS) $(sort $(wildcard $(ATTN_ROOT)/constraints/attn_top_*.sdc)),'\
 	  $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/4_cts_tree.odb \
 	    OUT=$(TOP_RESULTS)/4_cts_routed.odb,clock_route.tcl) \
-	  && $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/4_cts_routed.odb \
-	    OUT=$(TOP_RESULTS)/4_cts.odb,attn_top/latch_routed.tcl)')
+	  && for mode in choose apply report; do \
+	    $(call openroad,NUM_CORES=$(FLOW_CORES) VARS=$(TOP_VARS) ODB=$(TOP_RESULTS)/4_cts_routed.odb \
+	      OUT=$(TOP_RESULTS)/4_cts.odb LATCH_MODE=$$mode LATCH_MOVES=$(TOP_RESULTS)/latch_moves.txt,attn_top/latch_routed.tcl) \
+	      || exit 1; \
+	  done')
 
 # Between global and detailed route, the broadcasts routed first are repaired with every other net, setup and
 # hold with the flow's SDC, and hold once more with the shift constraints (flow/attn_top/grt_repair.tcl).
