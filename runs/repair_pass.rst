@@ -230,3 +230,15 @@ The top on the current flow, at 3b20401 and 6bbbec2
 * CI (``.ci/run`` on a clean clone with an empty HOME) passed on 6bbbec2 in 1,301 s.
 
 Not run: an ECO round that routes to the end, the top's sign-off with its repairs, and ``make signoff`` from an empty build folder on the current flow (the bank's build alone took 4 h 15 min here, the top's stages from the tree on about 4 h).
+
+The layout pass at fe6fe6d
+--------------------------
+
+On a new machine, with an empty build folder. The bank from the sources (``make signoff-bank flow-bank-edge-views flow-bank-signoff-views flow-top-synth``, FLOW_CORES = 8, SIGNOFF_CORES = 6), the top from the bank's views on (``make flow-top-signoff-db``, run again after each stop below); the flow's files of each stage are those of fe6fe6d, since the stages kept by their stamps read nothing changed since (placement at 0e1c3b8, the tree stage at d003d5f).
+
+* The bank: ORFS through route in 42 minutes (detailed route 1,600 s, no marker), then its ECO in 43 minutes: 145 cells added, resized or moved, 53,890 nets routed again, one M4 marker on u_pv/u_acc/net6980, which one try of that net alone did not clear; the ECO now stops there (af5f21f), where the 863a90b build had spent two more tries of about 27 minutes each on it. Views by 08:22, about 1 h 30 min after the start. Sign-off OPEN with 27 checks passing, IR alone open, every figure in runs/signoff.csv as at 863a90b (48 minutes beside the top's flow).
+* An exploration first laid the top out against the placed bank's views while the bank routed, in a folder of its own. Its tree stage stopped with RSZ-0060 after 16,583 hold buffers: the placed bank has no clock tree, so its clock pin carries every register's load and its view put the bank's clock arrival at 1.2 ns against 0.45 ns. Only its placement served, for the south pins below.
+* Placement (9 minutes). Each south port's first cell now stands in its pin's column on the spine's first row at y 168.21 um (128 cells, two of them the new BUFx12 on scan_en and test_mode), none more than 15 um off its column (on the exploration's placement of the earlier pin spread 35 of 126 were, up to 90 um along the strip under the SRAMs). 65 AHB, TAP and test pins sit on 105 open slots, and 95 scan pins and unread inputs on the other 124. Placement parasitics read up to 254 ps of slew on the south port nets at SS (every scan_in, whose nets run 171 um straight up their columns). Two first runs stopped in the hook: MACRO_ROWS_HALO_Y is not kept in the placement stage, and insert_buffer stopped on the stage's parasitics (EST-0104); 54d0ea3 and 0e1c3b8 mend them.
+* Tree stage, first run at 0e1c3b8 (18 minutes): the flow's SDC then timed the resets from the mean as well, and rst_n's delay took the reference register's latency (586.7 ps) into func's -ignore_clock_latency bound, so the stage read -314 ps of setup on rst_n to res_tvalid (RSZ-0062) and its hold repair kept 69 buffers. d003d5f keeps func's reset delays. Second run (18 minutes): the 32 latches hung within 36.0 ps of the mean on placement parasitics, 6,460 hold buffers, setup +6.9 ps and hold +8.0 ps on placement parasitics.
+* Clock route: 701 clock nets and 3,038 of the 4,802 broadcast nets that reach a bank pin, routed with no marker.
+* Latch step (flow/attn_top/latch_routed.tcl). The first version extracted and rerouted in one session and broke in the router (DRT-0206, checkConnectivity on two broadcasts), since an extraction reorders the wires; fe6fe6d splits it into three sessions. On the clock route's extraction the 32 latches lay +22 to +38 ps from the mean at SS and -12 to +9 ps at FF, and the eight of g_chain[16] to [23] shared clknet_5_1__leaf_clk_regs at 74.3 to 75.8 ps of clock-pin slew at SS. g_chain[16] and [17] moved to clknet_4_0_0_clk_regs and read -9.5, -25.5 and -30.7 ps (SS, TT, FF) at 30.1 ps of slew; no attach point within 40 um was as near the mean for the other six, and the reroute of their net left them at +43.5 to +43.9 ps at SS with 74.0 to 75.0 ps of slew. The step did not mend the latches' slew; the tree stage, which hangs the eight on one net, is where that is decided.

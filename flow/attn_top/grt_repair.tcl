@@ -2,10 +2,9 @@
 # Run by the flow between global and detailed route, on the global-route database, in a session of its own for
 # each SDC: first with the flow's SDC (setup, then hold), then with the shift constraints (hold).
 # * The broadcasts routed first (clock_route.tcl) and the repeaters wholly inside them are held through global
-#   route's own repairs (global_route.tcl), so their sizing and buffering were last judged at the tree stage, on
-#   placement parasitics: on the routed top of 3b20401 the broadcast into u_bank1/query_data[22] read -41.3 ps of
-#   setup at SS. Here their wires are removed, as the detailed route stage would remove them (detail_route_pre.tcl),
-#   their guides stay, and they are timed and repaired on those guides like every other net.
+#   route's own repairs (global_route.tcl), so their sizing was last judged at the tree stage, on placement
+#   parasitics: on the routed top of 3b20401 the broadcast into u_bank1/query_data[22] read -41.3 ps of setup at
+#   SS. Here, released, they are timed on the global routes and their cells are sized again with every other.
 # * Shift strobes scan_in and the three reset pins from each clock's mean arrival and checks their hold there, and
 #   times clk and hclk together (attn_top_shift.sdc). The second session repairs hold with those constraints at
 #   both corners.
@@ -21,15 +20,6 @@ foreach corner {slow fast} {
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]
-set released 0
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  if {[odb::dbBoolProperty_find $net attn_routed_first] eq "NULL"} continue
-  if {![llength [$net getGuides]]} { utl::error FLW 869 "Net [$net getName] has wires but no guides." }
-  odb::dbWire_destroy [$net getWire]
-  incr released
-}
-utl::info FLW 867 "Repairs at global route: wires of $released broadcast nets routed first removed, their guides kept."
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(ATTN_ROOT)
@@ -45,9 +35,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 set cells_before [llength [$block getInsts]]
+# setup: setup repair by Vt swaps and upsizing alone. The broadcasts routed first keep their wires here, and the
+# resizer builds a net's buffer tree from a route that those wires give, which can miss a pin that global route's
+# repairs moved (RSZ-0074 on net16056 of fe6fe6d's top, in repair_design); buffer removal's estimate crashed the
+# resizer on that database (a segmentation fault in Resizer::stitchTrees). Their wires removed and the nets routed
+# again globally, the broadcasts went round the spine (setup -46.3 ps against -36.4 ps) and RSZ-0074 stood.
+# hold: hold, with setup held at zero margin.
 foreach repair $::env(GRT_REPAIRS) {
   switch $repair {
-    setup { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose }
+    setup { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -sequence vt_swap,sizeup \
+      -skip_buffer_removal -verbose }
     hold { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose }
     default { utl::error FLW 865 "Unknown repair at global route: $repair" }
   }
