@@ -156,14 +156,14 @@ The plan was reviewed against the specification before design work started. Each
      - The top's south ports' first cells stood where the placer put them, between the pin and their other nets: on the top of 3b20401 the AHB port buffers stood in the 7 um strip of rows under the prefix SRAMs, up to 90 um along the spine from their pins' columns, and sign-off read up to 0.554 ns of slew at SS on those port nets (input402/A on hsize[2]), which no repair mends, since the resizer does not buffer a port's own net. The pin spread put half the south pins in columns that end under an SRAM.
      - high
      - The AHB, TAP and test pins that reach a cell take the south slots whose columns end beside the SRAMs or in the channels between them; the scan pins and unread inputs take the rest (flow/attn_top/south_pins.tcl). After global placement each south port's first cell is placed in its pin's column on the spine's first row, and scan_en and test_mode, which buffer_ports skips under case analysis, get a BUFx12 there (flow/attn_top/post_global_place.tcl).
-     - The placed top of 0e1c3b8: all 128 first cells in their columns, none more than 15 um off (35 of 126 on a placement of the earlier spread); the routed result is not judged yet (runs/repair_pass.rst, The layout pass at fe6fe6d)
+     - The placed top of 0e1c3b8: all 128 first cells in their columns, none more than 15 um off (35 of 126 on a placement of the earlier spread); the routed result is not judged yet (runs/repair_pass.rst, The layout pass at f13d699)
    * - 30
      - The broadcasts routed first, and the repeaters wholly inside them, are held through global route's repairs, so their sizing and buffering were last judged at the tree stage on placement parasitics: the broadcast into u_bank1/query_data[22] read -41.3 ps of setup at SS on the routed top of 3b20401, and its sign-off -66.3 ps at 14 endpoints. Global route's hold repair also stopped at -17.4 ps (RSZ-0064), and sign-off read -10.7 ps of hold at FF.
      - high
-     - After the global-route stage the broadcasts lose their wires, which the detailed route stage would remove anyway, keep their guides, and are repaired with every other net: setup and hold on the flow's SDC, then hold on the shift constraints (flow/attn_top/grt_repair.tcl).
-     - Not judged yet (runs/repair_pass.rst, The layout pass at fe6fe6d)
+     - After the global-route stage the broadcasts are released and repaired with every other net on the global routes: setup by Vt swaps and upsizing, then hold, on the flow's SDC, then hold on the shift constraints (flow/attn_top/grt_repair.tcl). Buffering them there is open: with their wires kept, a buffer tree built from a route that the wires give can miss a moved pin (RSZ-0074), and with their wires removed and the nets routed again globally they went round the spine.
+     - On the global routes of f13d699's top: setup from -36.4 ps (u_bank1/query_data[53]) to the 5 ps margin at all 267 endpoints under it, 32 cells swapped or upsized; hold to the 8 ps margin with 302 buffers. The routed result is not judged yet (runs/repair_pass.rst, The layout pass at f13d699)
    * - 31
      - The flow's SDC (func with scan_en and test_mode free) gives the scan pins and the resets no hold relation, which shift checks from each clock's mean, so only the shift pass at global route repaired them; the routed top of 3b20401 missed hold in shift at rst_n into u_reset/u_core_sync (-4.7 ps at TT) and at scan_in[25] into its latch (-0.2 ps at SS). The lockup latches, hung at the tree stage on placement parasitics, missed port skew on leaf nets (+60 to +68 ps at SS) and clock-pin slew at the far end of level-4 nets there.
      - medium
      - The flow's SDC times the scan pins' hold from the mean. Timed so, the resets' delay took the reference register's latency into func's -ignore_clock_latency bound (rst_n to res_tvalid -314 ps after the tree), so the resets stay with the shift pass (open). After the clock route, the latches are timed on the routed clock nets and moved where a nearer attach point exists (flow/attn_top/latch_routed.tcl); the tree stage still hangs eight latches on one leaf net (open).
-     - Tree stage of d003d5f with the scan pins' hold in the flow: setup +6.9 ps and hold +8.0 ps on placement parasitics. Latch step: worst 37.5 ps from the mean before and 43.9 ps after at SS on the clock route's extraction; six latches left on one leaf at 74.0 to 75.0 ps of slew at SS (runs/repair_pass.rst, The layout pass at fe6fe6d)
+     - Tree stage of d003d5f with the scan pins' hold in the flow: setup +6.9 ps and hold +8.0 ps on placement parasitics. Latch step: worst 37.5 ps from the mean before and 43.9 ps after at SS on the clock route's extraction; six latches left on one leaf at 74.0 to 75.0 ps of slew at SS (runs/repair_pass.rst, The layout pass at f13d699)

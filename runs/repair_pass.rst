@@ -231,10 +231,10 @@ The top on the current flow, at 3b20401 and 6bbbec2
 
 Not run: an ECO round that routes to the end, the top's sign-off with its repairs, and ``make signoff`` from an empty build folder on the current flow (the bank's build alone took 4 h 15 min here, the top's stages from the tree on about 4 h).
 
-The layout pass at fe6fe6d
+The layout pass at f13d699
 --------------------------
 
-On a new machine, with an empty build folder. The bank from the sources (``make signoff-bank flow-bank-edge-views flow-bank-signoff-views flow-top-synth``, FLOW_CORES = 8, SIGNOFF_CORES = 6), the top from the bank's views on (``make flow-top-signoff-db``, run again after each stop below); the flow's files of each stage are those of fe6fe6d, since the stages kept by their stamps read nothing changed since (placement at 0e1c3b8, the tree stage at d003d5f).
+On a new machine, with an empty build folder. The bank from the sources (``make signoff-bank flow-bank-edge-views flow-bank-signoff-views flow-top-synth``, FLOW_CORES = 8, SIGNOFF_CORES = 6), the top from the bank's views on (``make flow-top-signoff-db``, run again after each stop below); the flow's files of each stage are those of f13d699, since the stages kept by their stamps read nothing changed since (placement at 0e1c3b8, the tree stage at d003d5f, the clock route and latch step at fe6fe6d).
 
 * The bank: ORFS through route in 42 minutes (detailed route 1,600 s, no marker), then its ECO in 43 minutes: 145 cells added, resized or moved, 53,890 nets routed again, one M4 marker on u_pv/u_acc/net6980, which one try of that net alone did not clear; the ECO now stops there (af5f21f), where the 863a90b build had spent two more tries of about 27 minutes each on it. Views by 08:22, about 1 h 30 min after the start. Sign-off OPEN with 27 checks passing, IR alone open, every figure in runs/signoff.csv as at 863a90b (48 minutes beside the top's flow).
 * An exploration first laid the top out against the placed bank's views while the bank routed, in a folder of its own. Its tree stage stopped with RSZ-0060 after 16,583 hold buffers: the placed bank has no clock tree, so its clock pin carries every register's load and its view put the bank's clock arrival at 1.2 ns against 0.45 ns. Only its placement served, for the south pins below.
@@ -242,3 +242,9 @@ On a new machine, with an empty build folder. The bank from the sources (``make 
 * Tree stage, first run at 0e1c3b8 (18 minutes): the flow's SDC then timed the resets from the mean as well, and rst_n's delay took the reference register's latency (586.7 ps) into func's -ignore_clock_latency bound, so the stage read -314 ps of setup on rst_n to res_tvalid (RSZ-0062) and its hold repair kept 69 buffers. d003d5f keeps func's reset delays. Second run (18 minutes): the 32 latches hung within 36.0 ps of the mean on placement parasitics, 6,460 hold buffers, setup +6.9 ps and hold +8.0 ps on placement parasitics.
 * Clock route: 701 clock nets and 3,038 of the 4,802 broadcast nets that reach a bank pin, routed with no marker.
 * Latch step (flow/attn_top/latch_routed.tcl). The first version extracted and rerouted in one session and broke in the router (DRT-0206, checkConnectivity on two broadcasts), since an extraction reorders the wires; fe6fe6d splits it into three sessions. On the clock route's extraction the 32 latches lay +22 to +38 ps from the mean at SS and -12 to +9 ps at FF, and the eight of g_chain[16] to [23] shared clknet_5_1__leaf_clk_regs at 74.3 to 75.8 ps of clock-pin slew at SS. g_chain[16] and [17] moved to clknet_4_0_0_clk_regs and read -9.5, -25.5 and -30.7 ps (SS, TT, FF) at 30.1 ps of slew; no attach point within 40 um was as near the mean for the other six, and the reroute of their net left them at +43.5 to +43.9 ps at SS with 74.0 to 75.0 ps of slew. The step did not mend the latches' slew; the tree stage, which hangs the eight on one net, is where that is decided.
+* Global route, first run at fe6fe6d: the stage (11 minutes) held 3,037 broadcasts and 1,980 cells, and its repairs left setup (RSZ-0062) and hold (RSZ-0064, 2,095 buffers) open. Our session on its database (the flow's extraction from the global routes, func, SS and FF): setup -36.4 ps at u_bank1/query_data[53] and -5.2 to -24.6 ps at six more broadcasts into bank 1, the nets the stage holds; hold -7.0 ps at FF (u_fill/k_limit_q[30]); slew on the south port nets at most 324 ps at SS (irq at its port buffer's output), the scan_in nets up to 317 ps (the 3b20401 top's routed ports read 0.554 ns). The latches' falling edges on those routes: +19.0 to +39.5 ps at SS, and the six of g_chain[18] to [23] at 89 ps of clock-pin slew there.
+* The repairs after global route (flow/attn_top/grt_repair.tcl). With the broadcasts' wires removed, setup repair crashed in buffer removal's estimate (a segmentation fault in Resizer::stitchTrees); without buffer removal, repair_design stopped at RSZ-0074 (place16057/Y on net16056, a route that misses a pin), also with the broadcasts routed again globally, which took setup to -46.3 ps. These runs were sessions of the flow's script on copies of the stage's database. f13d699 keeps their wires and repairs setup by Vt swaps and upsizing: 267 endpoints under the 5 ps margin, all brought to it by 32 cells (5 upsized, 27 Vt swaps); hold repair, 302 buffers to the 8 ps margin; the shift pass, 3 buffers. After each session's legalization and incremental route the estimate reads routes missing to 1,001 pins (EST-0026, the broadcasts' wires against resized and moved cells), so its figures (-15.6 ps of setup, -24.8 ps of hold) are not the layout's.
+* Detailed route began at 11:22 and read 25,425 markers after its first router round, 805 after the 9th, 100 after the 21st and 48 after the 23rd and the 24th (69 minutes at 8 threads, with CI's run beside it for 20 of them); it was stopped at 12:31 in the 25th round so that this pass could land, so the top of this flow has no routed database. The route stage's stamp was not written, and ``make signoff`` in the same folder runs global route, the repairs after it and detailed route again. The 3,008 nets routed first lost their wires before it, as the stage does.
+* CI (``.ci/run`` on a clean clone with an empty HOME) passed on 0e1c3b8 in 860 s and on f13d699 in 1,182 s, the second beside the detailed route.
+
+Not run: the finish, the sign-off and the own checks of this top, and ``make signoff`` from an empty build folder in one run.

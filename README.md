@@ -10,30 +10,33 @@ The specification with floorplan, clocking and grids is [doc/plan.rst](doc/plan.
 Status
 ------
 
-Neither level is signed off. The bank's figures come from its build from an empty build folder on this machine, on the tree of af5f21f (`make signoff-bank SIGNOFF_CORES=6`, FLOW_CORES = 8; the bank's stages read nothing changed since): every figure is as at 863a90b. The top's last finished layout is that of 3b20401 with no ECO round, and its figures below come from its `make signoff` there. The layout pass of the current flow (fe6fe6d), which repairs the causes of that top's misses in the stages before detailed route, was run from the bank's views of this machine through placement, the tree, the clock route, the latch step and global route; it had not finished when these records were written, and its detailed route, finish, sign-off and own checks have not run (runs/repair_pass.rst, The layout pass at fe6fe6d).
+Neither level is signed off. The bank's figures come from its build from an empty build folder on this machine, on the tree of af5f21f (`make signoff-bank SIGNOFF_CORES=6`, FLOW_CORES = 8; the bank's stages read nothing changed since): every figure is as at 863a90b. The top's last finished layout is that of 3b20401 with no ECO round, and its figures below come from its `make signoff` there. The layout pass of the current flow (f13d699), which repairs the causes of that top's misses in the stages before detailed route, was run from the bank's views of this machine through placement, the tree, the clock route, the latch step and global route; its detailed route was stopped with 48 markers left so that this pass could land, and its finish, sign-off and own checks have not run (runs/repair_pass.rst, The layout pass at f13d699).
 
 * **attn_bank: SIGNOFF OPEN** (`signoff run --record`, [runs/signoff_attn_bank.txt](runs/signoff_attn_bank.txt)). 27 checks pass: slack (setup +5.8 ps at SS, hold +3.7 ps at FF, every mode), clocks, electrical, routing, DRC, LVS, both proofs, crossings, gate simulation, power, coverage and mutants among them. IR stays open in [signoff/pending](signoff/pending): 1.19% on VDD and 1.22% on VSS against 0.5% at the peak's 86.7 mW. The ECO's reroute leaves one M4 spacing marker in the router's own report (u_pv/u_acc/net6980; one try of its own, which left it); sign-off's routing check passes. From the empty folder the bank took about 1 h 30 min to its views here (ORFS through route 42 minutes, its ECO 43 minutes), and its sign-off 48 minutes.
 * **attn_top at 3b20401, no ECO round, the last finished top: SIGNOFF FAIL** ([runs/signoff_attn_top_make.txt](runs/signoff_attn_top_make.txt)). 25 checks pass, routing, DRC, LVS, IR (1.35% on VDD and 1.31% on VSS against 1.9% at 404.2 mW), equivalence, crossings, gate simulation, power, coverage and mutants among them; levels reads open on the bank's rows. Three fail, and each is now listed in signoff/pending with these figures. Slack: setup -66.3 ps at SS in func and mbist (14 endpoints, the skid entries of u_fill first; u_bank1/query_data[22] at -41.3 ps in our session), hold -10.7 ps at FF in func, mbist and shift (66 to 71 endpoints, u_dispatch/query_data first), and in shift -4.7 ps at TT (rst_n into u_reset/u_core_sync) and -0.2 ps at SS (scan_in[25] into its latch). Clocks: port skew 67.8 ps at SS (four lockup latches on leaf nets, 4 of 1,373 port registers) and clock-pin slew 72.5 ps at TT on five latches at the far end of level-4 nets. Electrical: 76 pins over 320 ps at SS (16 at TT, 11 at FF), the worst on the AHB ports, whose first cells stood in the strip under the prefix SRAMs up to 90 um along the spine from their pins' columns (input402/A on hsize[2], 0.554 ns at SS), and on the test_mode repeaters (wire17222/A, 0.595 ns).
-* **The layout pass of the current flow (fe6fe6d), not finished.** What the flow now does at each cause, and what its stages read:
+* **The layout pass of the current flow (f13d699), not finished.** What the flow now does at each cause, and what its stages read:
   * South pins: the AHB, TAP and test pins that reach a cell take the slots whose columns end beside the prefix SRAMs or in the channels between them, and every south port's first cell is placed in its pin's column on the spine's first row after global placement (scan_en and test_mode get a BUFx12 there). On the placed top all 128 of them stand in their columns (none more than 15 um off; 35 of 126 were on a placement of the earlier spread against the placed bank's views).
   * The flow's SDC times the scan pins' hold from the mean, as shift does. The tree stage then ended at setup +6.9 ps and hold +8.0 ps on placement parasitics, with 6,460 hold buffers.
   * Lockup latches on the routed clock nets (flow/attn_top/latch_routed.tcl): on the clock route's extraction all 32 lay within 37.5 ps of the mean, and eight shared one leaf net at 74.4 to 75.8 ps of clock-pin slew at SS. Two of the eight moved to a level-4 net (-9.5 to -30.7 ps, 30.1 ps of slew). The other six stayed, since no attach point within reach was as near the mean. The reroute of their net left them at +43.5 to +43.9 ps at SS and 74.0 to 75.0 ps of slew, worse than before, so this step has not mended the latches' slew.
-  * After global route, the broadcasts routed first lose their wires and are repaired with every other net: setup and hold on the flow's SDC, then hold on the shift constraints (flow/attn_top/grt_repair.tcl).
+  * Global route (11 minutes): 3,037 broadcasts routed first held with 1,980 cells, 2,095 hold buffers, and setup (RSZ-0062) and hold (RSZ-0064) left open as before. Our session on its database (flow's extraction from the global routes, func): setup -36.4 ps at SS on u_bank1/query_data[53], the broadcasts into bank 1 that the stage holds; hold -7.0 ps at FF; the south port nets at most 324 ps of slew at SS (irq, at its port buffer's output), against 0.554 ns at the routed 3b20401 top.
+  * After global route (flow/attn_top/grt_repair.tcl), the broadcasts are released and repaired with every other net: setup by Vt swaps and upsizing took the 267 endpoints under the 5 ps margin to it (32 cells), hold repair put 302 buffers to the 8 ps margin, and the shift pass 3 more. The estimate after the session's legalization reads routes missing to 1,001 pins (EST-0026), since the broadcasts keep their wires until detailed route, so it gives no figure.
+  * Detailed route began at 11:22 and read 25,425 markers after its first router round, 805 after the 9th, 100 after the 21st and 48 after the 23rd and the 24th (69 minutes at 8 threads, with CI's run beside it for 20 of them); it was stopped at 12:31 in the 25th round so that this pass could land, so the top of this flow has no routed database. The route stage's stamp was not written, and `make signoff` in the same folder runs global route, the repairs after it and detailed route again.
 * **The ECO round written for the 3b20401 top** (flow/attn_top/eco_10.txt, out of the build): its session took setup from -66.3 ps to +5.0 ps and put 358 hold buffers on 262 endpoints. Its whole reroute stalled at 45 markers from the 12th to the 15th router round and was stopped, so no routed database holds these repairs. The list names cells of that layout only.
 
 Open:
 
 * The top's sign-off with slack, clocks and electrical passing, and flat timing (at 3b20401: setup -66.3 ps at SS, hold -10.7 ps at FF in func and -8.6 ps in shift, and -11.2 ps of setup on the crossing into the banks).
 * The layout pass of the current flow: its detailed route, finish, sign-off and own checks. `make signoff` in the same build folder carries it on from the last stage that finished, since each stage keeps its result by its stamp or date.
+* Buffering the broadcasts after global route, and slew repair there (irq's port net at 324 ps on the global routes): with their wires kept, the resizer's buffer trees can miss a moved pin (RSZ-0074); with their wires removed and the nets routed again globally, they went round the spine (setup -46.3 ps).
 * The lockup latches' clock-pin slew: the tree stage hangs eight latches on one leaf net (flow/cts_latches.tcl), and the latch step after the clock route did not move six of them. The step's estimate also reads the clock route's extraction, which has no signal wires beside the clock nets yet, so it may read the arrivals early.
 * The resets' hold in shift (rst_n into u_reset/u_core_sync, -4.7 ps at TT at 3b20401). Only the shift pass at global route repairs it, at SS and FF. Timing the resets from the mean in the flow's SDC broke func's bound on rst_n (-314 ps of setup on rst_n to res_tvalid after the tree), so that change was taken out again.
-* `make signoff` from an empty build folder to its end in one run. On this machine the bank took about 1 h 30 min and the top's stages so far took placement 9 minutes, the tree 18, the clock route and the latch step 25. With the earlier top's global route (49 minutes), detailed route (99) and sign-off (80), the whole run comes to about 6 h 30 min. No such run has been made.
+* `make signoff` from an empty build folder to its end in one run. On this machine the bank took about 1 h 30 min to its views, and the top's stages took placement 9 minutes, the tree 18, the clock route and the latch step 25, global route 11 and the repairs after it 6; detailed route had 48 markers left after 69 minutes and was stopped. With finish and the earlier top's sign-off (80 minutes on the machine of 3b20401) the whole run would take about 5 to 6 hours, which fits a session here. No such run has been made.
 * The IR target at the specified peak is missed by the bank (1.19% and 1.22% against 0.5%; the grid faults of design review row 27 are not fixed); the top meets its share (1.35% and 1.31% against 1.9%), but the two levels together exceed the 2.4% that the specification leaves them.
 * Release 1.0 and the hand-off views of the current layout.
 * Own checks on the top of 3b20401: the clock check fails (the five latch clock pins, 64.5 to 80.7 ps at the three corners), flat timing fails (above), the gate-level reset run finds scan_out unknown after reset on some chains, which end on a data flop that the reset does not clear; the scan shift and capture runs, MBIST through the TAP, the RTL reset run and the floorplan and layout checks pass.
 * Known weaknesses: the bank's power in the peak run is that of bank 0, which takes fill beats in 512 of the 2,064 cycles; the top-level short-trst_n case and the legal batch case pass on the old RTL too (two-state simulation); wrong-length prefix packets can fire the dispatch assertion that at most one prefix waits (a protocol error, whose content the interface leaves undefined); a fill beat taken at the port in the cycle MBIST starts was not examined.
 
-Closed: the bank's slack, clocks, electrical and routing at sign-off, and its build from an empty folder (af5f21f); `make signoff` running from the top's global route to the end of both sign-offs and the own checks with no stage stopping (3b20401); the top's routing, DRC, LVS and IR at sign-off on that layout. CI passed on clean clones of 8798f15 (1,592 s), 6bbbec2 (1,301 s), da29c65 (1,544 s) and 0e1c3b8 (860 s).
+Closed: the bank's slack, clocks, electrical and routing at sign-off, and its build from an empty folder (af5f21f); `make signoff` running from the top's global route to the end of both sign-offs and the own checks with no stage stopping (3b20401); the top's routing, DRC, LVS and IR at sign-off on that layout. CI passed on clean clones of 8798f15 (1,592 s), 6bbbec2 (1,301 s), da29c65 (1,544 s), 0e1c3b8 (860 s) and f13d699 (1,182 s, beside the top's detailed route).
 
 RTL freeze was declared at commit 7147050; the repairs of commit 848be79 changed the RTL after it, by the faults found against the specification (runs/repair_pass.rst).
 
